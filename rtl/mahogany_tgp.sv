@@ -99,6 +99,7 @@ module mahogany_tgp #(
     logic                bist_we;
     logic [7:0]          bist_addr;
     logic                bist_data;
+    logic [2:0]          bist_background;
     logic                bist_check;
     logic                bist_expect;
     logic                bist_clear;
@@ -209,6 +210,7 @@ module mahogany_tgp #(
         .bist_we     (bist_we),
         .bist_addr   (bist_addr),
         .bist_data   (bist_data),
+        .bist_background (bist_background),
         .bist_check  (bist_check),
         .bist_expect (bist_expect),
         .bist_clear  (bist_clear),
@@ -251,6 +253,7 @@ module mahogany_tgp #(
             .bist_we           (bist_we),
             .bist_addr         (bist_addr),
             .bist_data         (bist_data),
+            .bist_background   (bist_background),
             .bist_check        (bist_check),
             .bist_expect       (bist_expect),
             .bist_clear        (bist_clear),

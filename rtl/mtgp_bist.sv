@@ -15,13 +15,15 @@ module mtgp_bist #(
     output logic              bist_we,
     output logic [7:0]        bist_addr,
     output logic              bist_data,
+    output logic [2:0]        bist_background,
     output logic              bist_check,
     output logic              bist_expect,
     output logic              bist_clear,
     input  logic [MACROS-1:0] macro_fail
 );
 
-    // March C- elements: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+    // March C- elements: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0),
+    // repeated over the solid background and seven stripe backgrounds
     typedef enum logic [1:0] {
         BIST_IDLE,
         BIST_CLEAR,
@@ -34,6 +36,8 @@ module mtgp_bist #(
     logic [7:0]  count_q;
     logic        second_q;
     logic [1:0]  drain_q;
+    logic [2:0]  background_q;
+    logic        drained;
     logic        single_op;
     logic        descending;
     logic        op_write;
@@ -57,7 +61,9 @@ module mtgp_bist #(
     end
 
     assign step_last = single_op | second_q;
-    assign finish    = (state_q == BIST_DRAIN) && (drain_q == 2'd3);
+    assign bist_background = background_q;
+    assign drained   = (state_q == BIST_DRAIN) && (drain_q == 2'd3);
+    assign finish    = drained && (background_q == 3'd7);
 
     // walk the elements
     always_ff @(posedge clk) begin
@@ -67,16 +73,18 @@ module mtgp_bist #(
             count_q   <= 8'd0;
             second_q  <= 1'b0;
             drain_q   <= 2'd0;
+            background_q <= 3'd0;
         end else begin
             case (state_q)
                 BIST_IDLE:
                     if (start)
                         state_q <= BIST_CLEAR;
                 BIST_CLEAR: begin
-                    state_q   <= BIST_MARCH;
-                    element_q <= 3'd0;
-                    count_q   <= 8'd0;
-                    second_q  <= 1'b0;
+                    state_q      <= BIST_MARCH;
+                    element_q    <= 3'd0;
+                    count_q      <= 8'd0;
+                    second_q     <= 1'b0;
+                    background_q <= 3'd0;
                 end
                 BIST_MARCH: begin
                     second_q <= ~step_last;
@@ -91,10 +99,16 @@ module mtgp_bist #(
                         end
                     end
                 end
+                // Change the background only once the last reads have been compared.
                 BIST_DRAIN: begin
                     drain_q <= drain_q + 2'd1;
-                    if (finish)
+                    if (finish) begin
                         state_q <= BIST_IDLE;
+                    end else if (drained) begin
+                        state_q      <= BIST_MARCH;
+                        element_q    <= 3'd0;
+                        background_q <= background_q + 3'd1;
+                    end
                 end
                 default:
                     state_q <= BIST_IDLE;

@@ -12,6 +12,7 @@ module mtgp_sram_256x64 (
     input  logic         bist_we,
     input  logic [7:0]   bist_addr,
     input  logic         bist_data,
+    input  logic [2:0]   bist_background,
     input  logic         bist_check,
     input  logic         bist_expect,
     input  logic         bist_clear,
@@ -22,14 +23,21 @@ module mtgp_sram_256x64 (
     logic         macro_we;
     logic [7:0]   macro_addr;
     logic [63:0]  macro_wdata;
+    logic [63:0]  stripe;
     logic         mismatch;
     logic         fail_q;
+
+    // Background k > 0 holds bit k-1 of each bit's index, so that every two bits of a
+    // word are written apart in at least one background.
+    always_comb
+        for (int i = 0; i < 64; i++)
+            stripe[i] = (bist_background != 3'd0) && i[bist_background - 3'd1];
 
     // select the test port
     assign macro_ce    = bist_mode ? bist_ce : ce;
     assign macro_we    = bist_mode ? bist_we : we;
     assign macro_addr  = bist_mode ? bist_addr : addr;
-    assign macro_wdata = bist_mode ? {64{bist_data}} : wdata;
+    assign macro_wdata = bist_mode ? ({64{bist_data}} ^ stripe) : wdata;
 
     fakeram_256x64 u_macro (
         .clk     (clk),
@@ -41,7 +49,7 @@ module mtgp_sram_256x64 (
     );
 
     // compare read data
-    assign mismatch = |(rdata ^ {64{bist_expect}});
+    assign mismatch = |(rdata ^ {64{bist_expect}} ^ stripe);
 
     // The flag has no reset so that it survives the lane reset held during a run.
     always_ff @(posedge clk) begin

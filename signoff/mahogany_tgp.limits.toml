@@ -92,3 +92,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lane_symbols_per_cycle"
 min = 0.5
+
+# Outline fixed at RTL freeze: die 220.158 x 149.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 32813

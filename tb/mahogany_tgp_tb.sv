@@ -22,7 +22,7 @@ module mahogany_tgp_tb;
     localparam int ADDR_RETRY_COUNT = 8'h20;
     localparam int ADDR_LANE_STATUS = 8'h28;
     localparam int ADDR_OBU_COUNT = 8'h30;
-    localparam int BIST_CYCLES_MAX = 10 * 256 + 16;
+    localparam int BIST_CYCLES_MAX = 8 * (10 * 256 + 4) + 16;
 
     // Clocks
     real period_ns = 1.111;

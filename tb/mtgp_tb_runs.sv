@@ -285,7 +285,7 @@ function automatic void dump_state();
 endfunction
 
 task automatic check_stall();
-    if (cycle - last_progress > 20000) begin
+    if (cycle - last_progress > BIST_CYCLES_MAX + 8000) begin
         mtgp_log::fail($sformatf("no transfer on any port for %0d cycles", cycle - last_progress));
         dump_state();
         finish_run();

@@ -715,8 +715,8 @@ task automatic run_bist();
         if (longest_ready_low[k] > longest)
             longest = longest_ready_low[k];
     mtgp_log::note($sformatf("sym_ready low for %0d cycles around BIST", longest));
-    if (longest < 10 * 256 || longest > BIST_CYCLES_MAX + 1500)
-        mtgp_log::fail($sformatf("sym_ready was low for %0d cycles around BIST, expected %0d to %0d", longest, 10 * 256, BIST_CYCLES_MAX + 1500));
+    if (longest < 8 * 10 * 256 || longest > BIST_CYCLES_MAX + 1500)
+        mtgp_log::fail($sformatf("sym_ready was low for %0d cycles around BIST, expected %0d to %0d", longest, 8 * 10 * 256, BIST_CYCLES_MAX + 1500));
     reg_expect(ADDR_STATUS, 16'h0007, 16'h0002, "BIST passed");
     reg_expect(ADDR_BIST_FAIL, 16'h01FF, 16'h0000, "no macro failed");
 
