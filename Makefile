@@ -24,10 +24,14 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # The whole sign-off from a clean checkout: every stage to GDS, then the
-# command and the project's own checks
+# command and the project's own checks. The checks run even when the command
+# fails, and the target fails when either does.
 signoff: flow-gds
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) checks
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: sign-off command and project checks passed"
 
 clean:
 	rm -rf build/*

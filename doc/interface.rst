@@ -365,7 +365,13 @@ frame in progress.
 Memory BIST
 -----------
 
-A write of 1 to ``CONTROL`` bit 0 requests March C- over all ``3 L`` macros.
+A write of 1 to ``CONTROL`` bit 0 requests March C- over all ``3 L`` macros,
+repeated over eight data backgrounds. Background 0 writes the March value into
+every bit. Background k (1 to 7) writes the March value inverted in each bit
+whose index has bit k - 1 set, so that any two bits of a word hold opposite
+values in at least one background and a bridge or coupling fault between them
+is seen. The 64-bit tile buffers have no index bit 6, so background 7 repeats
+the solid one for them.
 The core starts it only when it is idle: no lane has accepted a word since its
 last tile was sent (table loads included), every lane's input buffer is empty,
 and the packetizer has nothing to send. Otherwise the start is refused,
@@ -376,7 +382,9 @@ with its settings kept. The lanes' tile counts (retry word bits 15:10) restart
 at zero, while ``RETRY_COUNT``, ``LANE_STATUS`` and ``OBU_COUNT``, which count
 since the core reset, go on from their values before BIST. Every table must
 then be loaded again before use.
-A BIST run takes ``10 * 256 + 16`` cycles of ``clk`` or fewer. Because the
+A BIST run takes ``8 * (10 * 256 + 4) + 16`` (20,528) cycles of ``clk`` or
+fewer, 22.8 us at 900 MHz. ``STATUS`` bits 0 to 2 and ``BIST_FAIL`` do not say
+which background failed, only which macro. Because the
 status copy is refreshed every 64 ``ring_clk`` cycles at most, ``STATUS`` can
 show the previous run's result for one refresh after a start: wait for bit 0
 before reading bit 1. A write of 3 to ``CONTROL`` clears ``BIST_REFUSED`` and

@@ -73,7 +73,8 @@ and it is 3.
        settings, counters
    * - Memory BIST
      - one
-     - March C- over all nine macros in lockstep
+     - March C- over all nine macros in lockstep, with a solid and seven
+       stripe data backgrounds
    * - Wrappers
      - each use
      - SRAM (with the BIST multiplexer and a fail flag), clock gate (ICG with
@@ -326,7 +327,9 @@ Every macro is reached through its wrapper (``mtgp_sram_256x128`` or
 ``mtgp_sram_256x64``), whose macro instance is ``u_macro``. The wrapper
 multiplexes the BIST controller onto the macro while ``bist_mode`` is high and
 compares the read data with the expected pattern one cycle after each BIST
-read. Its fail flag has no reset and is cleared at the start of a BIST run, so
+read. The controller sends the March value and a three-bit background number,
+and the wrapper inverts the value in each bit that the background selects by
+its index, both for the write data and for the expected pattern. Its fail flag has no reset and is cleared at the start of a BIST run, so
 it survives the lane reset that BIST applies. A macro has all its signal pins
 on one vertical edge (M4) and its supply pins as M4 stripes, and it blocks M1
 to M4.

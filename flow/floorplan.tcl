@@ -23,15 +23,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the core for 56 % utilization at 3:2. The height is a whole number of
-# 2.16 um steps (eight rows, 45 M4 tracks), so that macros standing on either
-# core edge have their pins on track.
-set utilization 0.56
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Keep the outline fixed at RTL freeze (commit 8a824e0), which sized the core
+# for 56 % utilization at 3:2 as 67 steps of 2.16 um (eight rows, 45 M4
+# tracks, so that macros standing on either core edge have their pins on
+# track) by 3,997 sites. Later RTL changes raise the utilization instead.
 set step 2.16
 set site_width 0.054
-set core_height [expr {$step * ceil(sqrt($core_area / 1.5) / $step)}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set core_height [expr {67 * $step}]
+set core_width [expr {3997 * $site_width}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

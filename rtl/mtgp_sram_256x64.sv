@@ -23,21 +23,32 @@ module mtgp_sram_256x64 (
     logic         macro_we;
     logic [7:0]   macro_addr;
     logic [63:0]  macro_wdata;
-    logic [63:0]  stripe;
+    logic [15:0]  stripe_low;
+    logic [3:0]   stripe_high;
+    logic [63:0]  test_word;
+    logic [63:0]  difference;
     logic         mismatch;
     logic         fail_q;
 
-    // Background k > 0 holds bit k-1 of each bit's index, so that every two bits of a
-    // word are written apart in at least one background.
-    always_comb
+    // Background k > 0 inverts the March value in each bit whose index has bit
+    // k-1 set, so that every two bits of a word are written apart in at least
+    // one background. The low four index bits and the high ones never select
+    // together, so each bit of the word takes a single XOR of the two parts.
+    always_comb begin
+        for (int low = 0; low < 16; low++)
+            stripe_low[low] = bist_data ^ ((bist_background >= 3'd1) && (bist_background <= 3'd4)
+                                           && low[bist_background - 3'd1]);
+        for (int high = 0; high < 4; high++)
+            stripe_high[high] = (bist_background >= 3'd5) && high[bist_background - 3'd5];
         for (int i = 0; i < 64; i++)
-            stripe[i] = (bist_background != 3'd0) && i[bist_background - 3'd1];
+            test_word[i] = stripe_low[i % 16] ^ stripe_high[i / 16];
+    end
 
     // select the test port
     assign macro_ce    = bist_mode ? bist_ce : ce;
     assign macro_we    = bist_mode ? bist_we : we;
     assign macro_addr  = bist_mode ? bist_addr : addr;
-    assign macro_wdata = bist_mode ? ({64{bist_data}} ^ stripe) : wdata;
+    assign macro_wdata = bist_mode ? test_word : wdata;
 
     fakeram_256x64 u_macro (
         .clk     (clk),
@@ -48,8 +59,11 @@ module mtgp_sram_256x64 (
         .rd_out  (rdata)
     );
 
-    // compare read data
-    assign mismatch = |(rdata ^ {64{bist_expect}} ^ stripe);
+    // Compare the read data with the word being written, which carries the same
+    // background. Where the March value on the data line differs from the one
+    // expected back, every bit of the comparison is inverted.
+    assign difference = rdata ^ macro_wdata;
+    assign mismatch   = (bist_data ^ bist_expect) ? ~&difference : |difference;
 
     // The flag has no reset so that it survives the lane reset held during a run.
     always_ff @(posedge clk) begin

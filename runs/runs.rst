@@ -123,7 +123,7 @@ estimate.
      - 19,276
      - First full route
    * - 11
-     - this commit
+     - 125e1f3
      - ECO: port hold delays, clock net upsized
      - +172.7 (estimate)
      - 0
@@ -145,6 +145,7 @@ corners.
 
    * - Sign-off run
      - Flow run
+     - Commit
      - Verdict
      - Failed checks
      - Setup slack (ps)
@@ -154,6 +155,7 @@ corners.
      - Record
    * - 1
      - 10
+     - 7090f08
      - SIGNOFF FAIL, 26 passed
      - slack, clocks, record
      - +23.6
@@ -163,6 +165,7 @@ corners.
      - First sign-off and the timing ECO
    * - 2
      - 11
+     - 125e1f3
      - SIGNOFF FAIL, 27 passed
      - electrical
      - +19.0

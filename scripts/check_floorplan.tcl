@@ -28,8 +28,16 @@ set core_height [um [$core dy]]
 set utilization [expr {([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "check_floorplan: core %.3f x %.3f um, aspect %.3f, utilization %.2f %%" $core_width $core_height $aspect [expr {100 * $utilization}]]
-if {$utilization < 0.55 || $utilization > 0.56} {
-  fail [format "utilization %.2f %% is not 55 to 56 %%" [expr {100 * $utilization}]]
+# The outline was fixed at RTL freeze with 56.00 % utilization. A later RTL
+# change keeps the outline and raises the utilization, by at most one point.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+puts [format "check_floorplan: die %.3f x %.3f um" $die_width $die_height]
+if {abs($die_width - 220.158) > 0.0005 || abs($die_height - 149.040) > 0.0005} {
+  fail [format "die %.3f x %.3f um is not the frozen outline of 220.158 x 149.040 um" $die_width $die_height]
+}
+if {$utilization < 0.55 || $utilization > 0.57} {
+  fail [format "utilization %.2f %% is not 55 to 57 %%" [expr {100 * $utilization}]]
 }
 if {$aspect < 1.45 || $aspect > 1.55} {
   fail [format "aspect %.3f is not 3:2" $aspect]
