@@ -69,9 +69,9 @@
       "+test=mtu",
       "+test=ring",
       "+test=bist_refused",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=resets",
       "+test=bist",
+      "+test=bist +fault_macro=g_lane[0].u_lane.u_cdf_store.cdf_even +fault_kind=stuck1",
       "+test=adapt"
     ]
   },

@@ -64,7 +64,7 @@ First review
      - medium
      - The MTU and tile layout are taken only at a frame boundary, once the
        frame has been sent.
-     - ``mtu`` and ``ring_reset`` runs
+     - ``mtu`` and ``resets`` runs
    * - DR-7
      - BIST started in mid-tile zeroes live tables and buffers.
      - medium
@@ -184,7 +184,7 @@ written, by working cases through the rules.
      - medium
      - The core acknowledges and discards a transfer that was under way when
        it left reset, and takes the fresh one that follows.
-     - ``core_reset`` run
+     - ``resets`` run
    * - L-4
      - Registers written while the core is in reset: the transfer under way
        when the core leaves reset predates the writes, and the first frame

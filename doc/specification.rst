@@ -690,15 +690,21 @@ close, and has at most twelve runs.
        frames with and without a header that this node serves
    * - ``bist_refused``
      - BIST during traffic and after table loads before the first symbol
-   * - ``core_reset``
-     - Core reset alone in mid-traffic, an access in the first cycle after it
-   * - ``ring_reset``
-     - Ring reset alone in mid-traffic, a ring frame in the first cycle after
-       it, a frame whose header arrives in reset
+   * - ``resets``
+     - Core reset alone in mid-traffic with an access in the first cycle
+       after it, then ring reset alone in mid-traffic with a ring frame in the
+       first cycle after it and a frame whose header arrives in reset
    * - ``bist``
-     - BIST when idle, return to the post-reset state, coding after new loads
+     - BIST when idle over every data background, return to the post-reset
+       state, coding after new loads
+   * - ``bist`` with a faulty macro
+     - The same with a stuck-at cell in lane 0's ``cdf_even`` macro model
+       (``+fault_macro``, ``+fault_kind``): BIST must report a failure with
+       that macro's ``BIST_FAIL`` bit alone
    * - ``adapt``
-     - ``ADAPT`` written in mid-frame, adaptation-disabled symbols
+     - ``ADAPT`` written in mid-frame, adaptation-disabled symbols, and tiles
+       whose long runs of 0xFF bytes fill the byte output's word queue, so
+       that a tile's flush waits for room
 
 The project's own scripts cover what sign-off does not measure: a scan shift
 simulation through every chain, a four-state Icarus run in which no control

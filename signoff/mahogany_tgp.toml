@@ -7,12 +7,14 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
-# Kit macros
+# Kit macros, simulated with the project's own models, which can hold a stuck-at fault
 [[macro]]
 name = "fakeram_256x128"
+model = "tb/models/fakeram_256x128.sv"
 
 [[macro]]
 name = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.sv"
 
 # Modes
 [[mode]]

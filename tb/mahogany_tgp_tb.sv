@@ -105,6 +105,7 @@ module mahogany_tgp_tb;
     int retry_base[LANES] = '{default: 0};
     int error_base[LANES] = '{default: 0};
     int obu_base = 0;
+    logic [15:0] bist_fail_expected = 16'h0000;
 
     // Reset domains as the bench sees them
     logic core_sync1 = 1'b0;

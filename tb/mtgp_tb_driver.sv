@@ -68,6 +68,7 @@ typedef struct {
     int stray_data_percent;
     int lone_tile_last_percent;
     int kind1_percent;
+    int burst_symbols;
 } mtgp_profile_t;
 
 localparam int MTGP_PATTERN_RANDOM = 0;
@@ -79,6 +80,7 @@ localparam int MTGP_VALUE_UNIFORM = 0;
 localparam int MTGP_VALUE_CHEAP = 1;
 localparam int MTGP_VALUE_COSTLY = 2;
 localparam int MTGP_VALUE_TOP = 3;
+localparam int MTGP_VALUE_BURST = 4;
 
 localparam int MTGP_SKIP_CTX = 127;
 
@@ -270,14 +272,21 @@ class mtgp_driver;
         mtgp_profile_t p = item.profile;
         int count;
         int k = item.ctx_list.size();
+        int burst = 0;
         int unsigned symbols[$];
         rnd.reseed(mtgp_mix(item.tile_seed, item.sb_index + 1));
         if (item.sb_index == 0 && p.first_sb_symbols > 0)
             count = p.first_sb_symbols;
+        else if (p.value_mode == MTGP_VALUE_BURST && item.tile_last)
+            count = p.big_sb_symbols + rnd.below(32);
         else if (rnd.percent(p.big_sb_percent))
             count = p.big_sb_symbols;
         else
             count = rnd.between(p.sb_min, p.sb_max);
+
+        // End a tile's last superblock with costly symbols behind its top ones
+        if (p.value_mode == MTGP_VALUE_BURST && item.tile_last)
+            burst = p.burst_symbols;
         for (int i = 0; i < count; i++) begin
             int ctx;
             int n;
@@ -295,6 +304,7 @@ class mtgp_driver;
                 MTGP_VALUE_CHEAP: s = rnd.percent(80) ? 0 : rnd.below(n);
                 MTGP_VALUE_COSTLY: s = 1 + rnd.below(n - 1);
                 MTGP_VALUE_TOP: s = n - 1;
+                MTGP_VALUE_BURST: s = (i < count - burst || n < 3) ? n - 1 : 1 + rnd.below(n - 2);
                 default: s = rnd.below(n);
             endcase
             adapt = rnd.percent(p.adapt_percent);

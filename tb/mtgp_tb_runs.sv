@@ -142,6 +142,7 @@ function automatic mtgp_profile_t profile_base();
     p.stray_data_percent = 0;
     p.lone_tile_last_percent = 0;
     p.kind1_percent = 0;
+    p.burst_symbols = 0;
     return p;
 endfunction
 
@@ -336,7 +337,7 @@ task automatic final_checks(logic [15:0] status_expected);
     if (value != 16'(obu_base + stream.obu_count))
         mtgp_log::fail($sformatf("OBU_COUNT reads %0d, expected %0d", value, 16'(obu_base + stream.obu_count)));
     reg_expect(ADDR_STATUS, 16'h001F, status_expected, "final status");
-    reg_expect(ADDR_BIST_FAIL, 16'h01FF, 16'h0000, "final BIST result");
+    reg_expect(ADDR_BIST_FAIL, 16'h01FF, bist_fail_expected, "final BIST result");
     for (int a = ADDR_MTU; a <= ADDR_ADAPT; a++)
         reg_expect(a, 16'hFFFF, regs[a], "final settings");
     for (int k = 0; k < LANES; k++)
@@ -431,8 +432,7 @@ initial begin
         "mtu": run_mtu();
         "ring": run_ring();
         "bist_refused": run_bist_refused();
-        "core_reset": run_core_reset();
-        "ring_reset": run_ring_reset();
+        "resets": run_resets();
         "bist": run_bist();
         "adapt": run_adapt();
         default: mtgp_log::fail($sformatf("unknown run %s", test));

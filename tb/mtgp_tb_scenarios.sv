@@ -564,12 +564,14 @@ task automatic run_bist_refused();
     final_checks(16'h0008);
 endtask
 
-// Core reset alone in mid-traffic
-task automatic run_core_reset();
+// Each reset alone in mid-traffic, the core's and then the ring's, with an access in
+// the first cycle after each one ends
+task automatic run_resets();
     mtgp_profile_t p = profile_base();
     int base = next_epoch_frame;
     int restart;
     int waited = 0;
+    logic [15:0] reply;
     ring_up();
     write_frame_regs(800, 2, 0, 10, 3, 1);
     write_budgets(150, 160, 170);
@@ -582,7 +584,7 @@ task automatic run_core_reset();
     core_up();
     open_gates(base + 3);
 
-    // Reset while an OBU is partly out and lane 0 is inside a tile
+    // Reset the core while an OBU is partly out and lane 0 is inside a tile
     while (!(stream.obu.size() > 0 && models[0].tile_open && models[0].sb_index >= 2) && waited < 40000) begin
         @(negedge clk);
         waited++;
@@ -602,7 +604,6 @@ task automatic run_core_reset();
     begin_epoch();
     restart = epoch_frame;
     set_profile(restart, p);
-    open_gates(restart + 2);
 
     // Release with a symbol word waiting and a ring read in the first cycles
     @(negedge ring_clk);
@@ -615,24 +616,17 @@ task automatic run_core_reset();
     axis_hold = 0;
     last_progress = cycle;
     mtgp_log::note("core reset released");
-    run_to(restart + 2);
-    final_checks(16'h0000);
-endtask
 
-// Ring reset alone in mid-traffic
-task automatic run_ring_reset();
-    mtgp_profile_t p = profile_base();
-    int base = next_epoch_frame;
-    logic [15:0] reply;
-    ring_up();
+    // Change every setting from its reset value for the frame after
+    settle_frame(restart + 1);
     write_frame_regs(900, 1, 0, 8, 3, 0);
     write_budgets(600, 700, 800);
-    set_profile(base, p);
     axis_ready_percent = 90;
-    core_up();
+    axis_stall_percent = 0;
+    open_frame(restart + 1);
 
-    // Reset the ring while frame base is open; base + 1 takes the reset values
-    settle_frame(base + 1);
+    // Reset the ring while that frame is open; the frame after takes the reset values
+    settle_frame(restart + 2);
     ring_reset_pulse(1);
     ring_push(1, ring_header(1, ADDR_MTU, NODE_ID, 0), -1);
     ring_push(1, 16'd333, -1);
@@ -649,8 +643,8 @@ task automatic run_ring_reset();
         reg_expect(ADDR_TILE_BUDGET + k, 16'hFFFF, regs[ADDR_TILE_BUDGET + k], "budgets after a ring reset");
     if (regs[ADDR_MTU] != 1200 || regs[ADDR_SB_PER_TILE] != 16)
         mtgp_log::fail("bench: ring reset values not as planned");
-    open_frame(base + 1);
-    run_to(base + 2);
+    open_frame(restart + 2);
+    run_to(restart + 3);
     final_checks(16'h0000);
 endtask
 
@@ -672,12 +666,37 @@ task automatic ring_reset_pulse(bit header_at_release);
     ring_push(header_at_release, ring_header(1, ADDR_ADAPT, NODE_ID, 0), -1);
 endtask
 
-// BIST on an idle core, then coding from fresh tables
+function automatic bit text_contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+        if (text.substr(i, i + part.len() - 1) == part)
+            return 1;
+    return 0;
+endfunction
+
+// The macro whose model +fault_macro makes faulty, as its BIST_FAIL bit, or -1
+function automatic int faulty_macro();
+    string target = "";
+    string banks[3] = '{"cdf_even", "cdf_odd", "tile_buf"};
+    if (!$value$plusargs("fault_macro=%s", target))
+        return -1;
+    for (int k = 0; k < LANES; k++)
+        for (int b = 0; b < 3; b++)
+            if (text_contains(target, $sformatf("g_lane[%0d].", k)) && text_contains(target, banks[b]))
+                return 3 * k + b;
+    mtgp_log::fail($sformatf("bench: fault_macro=%s names none of the %0d macros", target, 3 * LANES));
+    return -1;
+endfunction
+
+// BIST on an idle core, then coding from fresh tables. With a faulty macro model,
+// BIST must fail on that macro alone.
 task automatic run_bist();
     mtgp_profile_t p = profile_base();
     int base = next_epoch_frame;
     int restart;
+    int faulty = faulty_macro();
+    int fault_word = 37;
     logic [15:0] status;
+    logic [15:0] status_expected = 16'h0002;
     bit seen_running = 0;
     int rollbacks_before = 0;
     int tiles_before = 0;
@@ -688,6 +707,19 @@ task automatic run_bist();
     write_budgets(130, 130, 130);
     p.sb_min = 10;
     p.sb_max = 40;
+
+    // Keep the traffic off both rows of the faulty word's context. The models place the
+    // fault at word 37 unless +fault_word moves it.
+    if (faulty >= 0) begin
+        void'($value$plusargs("fault_word=%d", fault_word));
+        if (faulty % 3 == 2 || fault_word % 128 == MTGP_SKIP_CTX)
+            mtgp_log::fail($sformatf("bench: traffic cannot avoid word %0d of macro %0d", fault_word, faulty));
+        p.ctx_base = (fault_word % 128 < 64) ? 64 : 0;
+        p.ctx_span = 63;
+        status_expected = 16'h0006;
+        bist_fail_expected = 16'(1 << faulty);
+        mtgp_log::note($sformatf("expecting BIST_FAIL %03h from the faulty model", bist_fail_expected));
+    end
     set_profile(base, p);
     core_up();
     run_to(base + 1);
@@ -717,8 +749,8 @@ task automatic run_bist();
     mtgp_log::note($sformatf("sym_ready low for %0d cycles around BIST", longest));
     if (longest < 8 * 10 * 256 || longest > BIST_CYCLES_MAX + 1500)
         mtgp_log::fail($sformatf("sym_ready was low for %0d cycles around BIST, expected %0d to %0d", longest, 8 * 10 * 256, BIST_CYCLES_MAX + 1500));
-    reg_expect(ADDR_STATUS, 16'h0007, 16'h0002, "BIST passed");
-    reg_expect(ADDR_BIST_FAIL, 16'h01FF, 16'h0000, "no macro failed");
+    reg_expect(ADDR_STATUS, 16'h0007, status_expected, "BIST result");
+    reg_expect(ADDR_BIST_FAIL, 16'h01FF, bist_fail_expected, "macros failed");
 
     // The core starts over: every table is loaded again and tile counts restart at zero,
     // while RETRY_COUNT, LANE_STATUS and OBU_COUNT count on from before BIST
@@ -738,7 +770,7 @@ task automatic run_bist();
     require(rollbacks_before > 0, "rollbacks before BIST");
     require(sum_models(0) > 0, "rollbacks after BIST");
     require(tiles_before % 64 != 0, "tile counts before BIST that differ from a restart");
-    final_checks(16'h0002);
+    final_checks(status_expected);
 endtask
 
 function automatic int longest_ff_run(int frame);
@@ -758,12 +790,37 @@ function automatic int longest_ff_run(int frame);
     return longest;
 endfunction
 
-// The reference model's golden vectors, then ADAPT written in mid-frame and symbols without adaptation
+// Tiles of one lane in which a run of 0xFF bytes of at least the given length ends
+// before the last eight bytes
+function automatic int runs_inside(int frame, int lane, int length);
+    int tiles = 0;
+    mtgp_frame_cfg_t cfg = mtgp_config::get(frame);
+    for (int t = lane; t < mtgp_config::num_tiles(cfg); t += LANES) begin
+        mtgp_tile_record record = mtgp_tiles::find(frame, t);
+        int run = 0;
+        bit found = 0;
+        if (record == null)
+            continue;
+        foreach (record.bytes[i]) begin
+            run = (record.bytes[i] == 8'hFF) ? run + 1 : 0;
+            if (run >= length && i + 8 < record.bytes.size())
+                found = 1;
+        end
+        if (found)
+            tiles++;
+    end
+    return tiles;
+endfunction
+
+// The reference model's golden vectors, then ADAPT written in mid-frame, symbols without
+// adaptation and a full byte output queue
 task automatic run_adapt();
     mtgp_profile_t p = profile_base();
     mtgp_profile_t top;
     int base = next_epoch_frame;
     int own;
+    int layout;
+    int per_tile;
     ring_up();
     golden_setup();
     p.contexts = 3;
@@ -789,19 +846,33 @@ task automatic run_adapt();
     golden_active = 0;
     mtgp_log::note("golden symbols sent");
 
-    // Code the least likely symbol of flat tables in the frame without adaptation, which
-    // gives long runs of 0xFF bytes that back up the byte output behind their carry
+    // Code the top symbol of tables that give it the least probability, in the frame
+    // without adaptation, which gives a run of 0xFF bytes as long as the tile. Each tile
+    // ends with nine costly symbols that arrive while the byte output writes the run out.
+    // They fill its eight-entry queue as the tile's last symbol arrives, so the flush
+    // waits for room and is queued a cycle off the symbol rhythm in about half the tiles.
     top = p;
-    top.sb_min = 2;
-    top.sb_max = 6;
-    top.table_mode = 1;
+    top.ctx_base = 16;
+    top.ctx_span = 32;
+    top.big_sb_symbols = 140;
+    top.burst_symbols = 9;
+    top.table_mode = 2;
     top.reload_percent = 100;
-    top.value_mode = MTGP_VALUE_TOP;
+    top.value_mode = MTGP_VALUE_BURST;
     set_profile(own + 1, top);
     set_profile(own + 2, p);
+    layout = regs[ADDR_TILE_LAYOUT];
+    per_tile = regs[ADDR_SB_PER_TILE];
     for (int f = own + 1; f < own + 4; f++) begin
         settle_frame(f);
         reg_write(ADDR_ADAPT, (f - own) % 2 == 1 ? 0 : 1);
+        if (f == own + 1) begin
+            reg_write(ADDR_TILE_LAYOUT, (3 << 3) | 3);
+            reg_write(ADDR_SB_PER_TILE, 1);
+        end else if (f == own + 2) begin
+            reg_write(ADDR_TILE_LAYOUT, layout);
+            reg_write(ADDR_SB_PER_TILE, per_tile);
+        end
         open_frame(f);
     end
     run_to(own + 3);
@@ -810,5 +881,10 @@ task automatic run_adapt();
     mtgp_log::note($sformatf("%0d output words matched the golden stream", golden_words_checked));
     require(sum_models(12) > 0, "an adaptation count reaching 32");
     require(longest_ff_run(own + 1) >= 24, "a run of 24 0xFF bytes in a tile");
+    for (int k = 0; k < LANES; k++) begin
+        int tiles = runs_inside(own + 1, k, 128);
+        mtgp_log::note($sformatf("lane %0d: %0d tiles with 128 0xFF bytes or more before their last 8 bytes", k, tiles));
+        require(tiles >= 16, $sformatf("16 tiles on lane %0d with a long run of 0xFF bytes before their end", k));
+    end
     final_checks(16'h0000);
 endtask
