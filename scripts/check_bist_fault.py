@@ -14,7 +14,12 @@ from sim_setup import build, elaborate, netlist_of, rtl_sources, say  # noqa: E4
 ROOT = Path(__file__).resolve().parent.parent
 CANNOT_RUN = 2
 LANES = 3
-RUN_SECONDS = 900
+KINDS = ("none", "stuck0", "stuck1", "coupling", "address", "bridge", "far_bridge", "bit_coupling", "retention")
+
+# A case simulates 25.8 us, most of it the 20,516 cycles of BIST, which takes up to 2 min
+# on the synthesized netlist and several on the routed one. Allow an hour for a loaded machine.
+COMPILE_SECONDS = 900
+RUN_SECONDS = 3600
 
 KNOWN_LINE = re.compile(r"^(bist: .*|fault: \S+ in \S+|\S+: \$finish called at .*)$")
 
@@ -33,13 +38,16 @@ def read_cases(path):
         if not line:
             continue
         fields = line.split()
-        if len(fields) != 3 or fields[1] not in ("none", "stuck0", "stuck1", "coupling", "address", "bridge"):
+        if len(fields) not in (3, 4) or fields[1] not in KINDS:
             raise ValueError(f"{path}:{number}: cannot read '{line}'")
-        name, kind, macro = fields
+        name, kind, macro = fields[:3]
         index = None if macro == "-" else int(macro)
         if (kind == "none") != (index is None) or (index is not None and not 0 <= index < 3 * LANES):
             raise ValueError(f"{path}:{number}: a fault needs a macro from 0 to {3 * LANES - 1}, a good case none")
-        cases.append((name, kind, index))
+        if (len(fields) == 4) != (kind == "retention"):
+            raise ValueError(f"{path}:{number}: a retention fault, and only that, takes a time in cycles")
+        retention = int(fields[3]) if len(fields) == 4 else None
+        cases.append((name, kind, index, retention))
     if not cases:
         raise ValueError(f"{path} holds no case")
     return cases
@@ -65,7 +73,7 @@ def compile_bench(folder, rtl, via_yosys, netlist):
                "-o", str(folder / "bist_fault.vvp"), str(ROOT / "tests/bist_fault_tb.sv"), *sources,
                *map(str, models), str(cells)]
     (folder / "compile.cmd").write_text(" ".join(command) + "\n")
-    result = subprocess.run(command, capture_output=True, text=True, timeout=RUN_SECONDS)
+    result = subprocess.run(command, capture_output=True, text=True, timeout=COMPILE_SECONDS)
     (folder / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         say(result.stdout + result.stderr)
@@ -73,11 +81,13 @@ def compile_bench(folder, rtl, via_yosys, netlist):
 
 
 def run_case(folder, case):
-    name, kind, index = case
+    name, kind, index, retention = case
     expected = 0 if index is None else 1 << index
     command = ["vvp", "-n", str(folder / "bist_fault.vvp"), f"+expect_fail={expected:x}"]
     if index is not None:
         command += [f"+fault_kind={kind}", f"+fault_macro={macro_path(index)}"]
+    if retention is not None:
+        command.append(f"+retention_cycles={retention}")
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=RUN_SECONDS, cwd=folder)
     except subprocess.TimeoutExpired:
@@ -127,7 +137,7 @@ def main():
         return CANNOT_RUN
 
     failed = []
-    with ThreadPoolExecutor(max_workers=min(4, args.jobs)) as pool:
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         for name, ok, notes in pool.map(lambda case: run_case(folder, case), cases):
             say(f"check-bist-fault: {name}: {'pass' if ok else 'FAIL'}")
             for note in notes:

@@ -9,7 +9,8 @@ SIGNOFF_REPORT ?= build/signoff/mahogany_tgp/report.json
 # --via-yosys flattens the RTL first, for constructs that iverilog cannot read
 RTL_SIM_FLAGS ?=
 
-CHECKS = check-xprop check-xprop-netlist check-bist-fault check-bist-fault-netlist check-scan check-slvt check-ir-scaled
+CHECKS = check-xprop check-xprop-netlist check-bist-fault check-bist-fault-netlist check-scan check-slvt check-ir-scaled \
+	check-floorplan-final
 BAD_CHECKS = check-xprop-bad check-bist-fault-bad check-scan-bad check-slvt-bad check-ir-scaled-bad
 
 .PHONY: checks checks-bad $(CHECKS) $(BAD_CHECKS)
@@ -29,11 +30,14 @@ check-xprop:
 check-xprop-netlist:
 	$(PYTHON) scripts/check_xprop.py --netlist $(FINAL_V)
 
+# Raise the job count where cores are free, because a netlist case takes minutes.
+BIST_JOBS ?= 4
+
 check-bist-fault:
-	$(PYTHON) scripts/check_bist_fault.py --jobs 4 $(RTL_SIM_FLAGS)
+	$(PYTHON) scripts/check_bist_fault.py --jobs $(BIST_JOBS) $(RTL_SIM_FLAGS)
 
 check-bist-fault-netlist:
-	$(PYTHON) scripts/check_bist_fault.py --jobs 4 --netlist $(FINAL_V) --build build/checks/bist_netlist
+	$(PYTHON) scripts/check_bist_fault.py --jobs $(BIST_JOBS) --netlist $(FINAL_V) --build build/checks/bist_netlist
 
 check-scan:
 	$(PYTHON) scripts/check_scan.py $(SCAN_V)
@@ -43,6 +47,12 @@ check-slvt:
 
 check-ir-scaled:
 	$(PYTHON) scripts/check_ir_scaled.py $(SIGNOFF_REPORT)
+
+# Floorplan and scan targets on the final database: outline, utilization,
+# keep-outs, pin sides, macro orientation, chains and routing layers
+check-floorplan-final:
+	@mkdir -p build/checks
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) -log build/checks/floorplan_final.log scripts/check_floorplan.tcl
 
 # Each check must fail on its bad input with the expected exit code: 1 for a failed
 # judgement, 2 where the input leaves nothing to judge.

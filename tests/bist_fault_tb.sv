@@ -6,6 +6,13 @@ module bist_fault_tb;
 
     localparam int LANES = 3;
     localparam int MACROS = 3 * LANES;
+    localparam real CLK_NS = 1.111;
+
+    // March C- takes 10 operations a word and four drain cycles, over eight backgrounds.
+    localparam int BIST_CYCLES = 8 * (10 * 256 + 4);
+    localparam int POLL_CYCLES = 20;
+    localparam int POLL_LIMIT = int'(2.0 * BIST_CYCLES * CLK_NS / (10.0 * POLL_CYCLES)) + 1;
+    localparam real WATCHDOG_NS = 8.0 * BIST_CYCLES * CLK_NS;
 
     logic                 clk = 1'b0;
     logic                 rst_n = 1'b0;
@@ -61,7 +68,7 @@ module bist_fault_tb;
     );
 
     // clocks
-    always #0.5555 clk = ~clk;
+    always #(CLK_NS / 2.0) clk = ~clk;
 
     initial begin
         #3.3;
@@ -73,6 +80,8 @@ module bist_fault_tb;
     logic [15:0] fail_bits;
     logic [MACROS-1:0] expected;
     logic        ok;
+    logic        started = 1'b0;
+    int          stall_cycles = 0;
     int          polls;
     int          errors = 0;
 
@@ -118,18 +127,19 @@ module bist_fault_tb;
             fail($sformatf("ID reads 0x%04h", value));
 
         // start BIST
+        started = 1'b1;
         ring_access(1'b1, 8'h01, 16'h0001, value, ok);
         if (!ok)
             fail("no answer to the CONTROL write");
         $display("bist: start written at %0t", $time);
 
-        // poll for done
+        // poll for done for twice the run's length
         polls = 0;
         do begin
-            repeat (20) @(posedge ring_clk);
+            repeat (POLL_CYCLES) @(posedge ring_clk);
             read_register(8'h02, status);
             polls = polls + 1;
-        end while (status[1] !== 1'b1 && polls < 200 && errors == 0);
+        end while (status[1] !== 1'b1 && polls < POLL_LIMIT && errors == 0);
         if (status[1] !== 1'b1)
             fail($sformatf("BIST not done after %0d polls, STATUS 0x%04h", polls, status));
         $display("bist: done after %0d polls at %0t", polls, $time);
@@ -147,6 +157,10 @@ module bist_fault_tb;
             fail($sformatf("STATUS failed bit is %b", status[2]));
         if (fail_bits !== 16'(expected))
             fail($sformatf("BIST_FAIL is 0x%04h, not 0x%04h", fail_bits, expected));
+        $display("bist: sym_ready low for %0d cycles", stall_cycles);
+        if (stall_cycles < BIST_CYCLES || stall_cycles > BIST_CYCLES + 16)
+            fail($sformatf("BIST held sym_ready low for %0d cycles, not the %0d of a whole run",
+                           stall_cycles, BIST_CYCLES));
         if (errors == 0)
             $display("bist: RESULT PASS");
         else
@@ -154,9 +168,14 @@ module bist_fault_tb;
         $finish;
     end
 
+    // count the cycles that BIST holds sym_ready low
+    always @(posedge clk)
+        if (started && sym_ready !== '1)
+            stall_cycles <= stall_cycles + 1;
+
     // watchdog
     initial begin
-        #200000;
+        #(WATCHDOG_NS);
         $display("bist: ERROR watchdog expired at %0t", $time);
         $display("bist: RESULT FAIL (watchdog)");
         $finish;
