@@ -8,8 +8,9 @@ CONFIG := signoff/mahogany_tgp.toml
 
 .PHONY: all ci function signoff clean picture
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
-all: flow-views
+# Hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) and the timing
+# reports of both modes at every corner
+all: flow-views flow-reports
 
 include flow/flow.mk
 include flow/backend.mk
@@ -29,14 +30,14 @@ function:
 signoff: flow-gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks BIST_JOBS=8 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: sign-off command and project checks passed"
 
 clean:
 	rm -rf build/*
 
-# README picture of the final layout
+# README picture of the final layout: macros, placed cells and the M9 straps
 picture: build/flow/final.odb
-	PICTURE_ODB=$< PICTURE_PNG=build/layout.png QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_init -exit scripts/layout_picture.tcl
-	convert build/layout.png -colors 32 doc/layout.png
+	PICTURE_ODB=$< PICTURE_DUMP=build/layout_picture.txt openroad -threads 2 -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON) scripts/layout_picture.py build/layout_picture.txt doc/layout.png

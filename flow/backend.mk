@@ -36,12 +36,15 @@ $(FLOW_BUILD)/6_route.hash: $(FLOW_BUILD)/6_groute.odb FORCE
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.hash
 	ROUTE_STEP=detailed $(OPENROAD) -log $(FLOW_BUILD)/6_route.log flow/route.tcl
 
-# Extract, then repair what the extracted wires miss
+# Extract, time the ports one corner at a time, then repair what the
+# extracted wires miss
 $(FLOW_BUILD)/7_eco.hash: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call hash_inputs,$(FLOW_BUILD)/6_route.odb flow/setup.tcl flow/report.tcl flow/eco.tcl constraints/func.sdc)
+	$(call hash_inputs,$(FLOW_BUILD)/6_route.odb flow/setup.tcl flow/report.tcl flow/eco_ports.tcl flow/eco.tcl constraints/func.sdc)
 
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_eco.hash
 	ECO_STEP=extract $(OPENROAD) -log $(FLOW_BUILD)/7_eco_extract.log flow/eco.tcl
+	ECO_CORNER=slow $(OPENROAD) -log $(FLOW_BUILD)/7_eco_ports_slow.log flow/eco_ports.tcl
+	ECO_CORNER=fast $(OPENROAD) -log $(FLOW_BUILD)/7_eco_ports_fast.log flow/eco_ports.tcl
 	ECO_STEP=repair $(OPENROAD) -log $(FLOW_BUILD)/7_eco.log flow/eco.tcl
 
 # Fill, final database and DEF
@@ -96,3 +99,26 @@ $(VIEWS)/mahogany_tgp_shift.sdc: $(VIEWS)/mahogany_tgp_func.sdc
 $(VIEWS)/mahogany_tgp.lef $(VIEWS)/mahogany_tgp.v $(VIEWS)/mahogany_tgp_SS.spef: $(VIEWS)/mahogany_tgp_SS.lib
 $(VIEWS)/mahogany_tgp_TT.spef: $(VIEWS)/mahogany_tgp_TT.lib
 $(VIEWS)/mahogany_tgp_FF.spef: $(VIEWS)/mahogany_tgp_FF.lib
+
+# Timing reports of every mode at every corner from the final database, each
+# on its corner's extraction from the views. The sessions run one after
+# another at four threads, and the excerpt fails on a report that is cut short.
+REPORTS = $(FLOW_BUILD)/reports
+REPORT_FILES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(REPORTS)/$(mode)_$(corner).rpt))
+REPORT_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
+
+.PHONY: flow-reports
+
+flow-reports: $(REPORTS)/excerpt.txt
+
+$(REPORTS)/reports.hash: $(addprefix $(VIEWS)/mahogany_tgp_,SS.spef TT.spef FF.spef) FORCE
+	@mkdir -p $(REPORTS)
+	$(call hash_inputs,$(VIEWS)/views.hash flow/timing_reports.tcl constraints/func.sdc constraints/shift.sdc)
+
+$(REPORT_FILES) &: $(REPORTS)/reports.hash
+	for mode in func shift; do for corner in SS TT FF; do \
+	  MODE=$$mode CORNER=$$corner $(REPORT_OPENROAD) -log $(REPORTS)/$${mode}_$$corner.log flow/timing_reports.tcl || exit 1; \
+	done; done
+
+$(REPORTS)/excerpt.txt: $(REPORT_FILES) scripts/timing_excerpt.py
+	python3 scripts/timing_excerpt.py $(REPORTS) "the reports in $(REPORTS)" $@

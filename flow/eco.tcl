@@ -3,8 +3,6 @@ source flow/setup.tcl
 source flow/report.tcl
 
 read_db $build_dir/6_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set_flow_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
@@ -34,29 +32,71 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# Read the constraints only now, so that the port budgets count from a
+# register chosen on the extracted clock wires, and read the extraction again
+# for the port loads that they set. Read before the wires, they chose a
+# register that put the hold slack of every clk port 36 ps above sign-off's
+# at the slow corner.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 report_stage 7_eco_extracted
 set setup_misses [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_misses [expr {[sta::worst_slack_cmd min] < 0}]
 
-# Find the input ports whose hold slack at the slow corner lies within a margin
-# of their own. Port budgets count from the mean clock arrival, and a session
-# with two corners takes its reference register at another arrival than
-# sign-off, one corner at a time, does: run 10 read 3.7 ps on sym_data[92]
-# where sign-off read -15.1 ps. The margin (in ps, the library's unit) covers
-# that difference.
-set port_hold_margin 30
+# Take each input port's hold and setup slack from the port sessions, which
+# load one corner each as sign-off does. The margins (in ps, the library's
+# unit) are derived in the run record of the ECO.
+set port_hold_margin 5
+set port_setup_margin 5
+set port_slacks {}
+foreach corner {slow fast} {
+  set file [open $build_dir/7_eco_ports_$corner.txt]
+  foreach line [split [read -nonewline $file] \n] {
+    lassign $line name hold hold_endpoint setup setup_endpoint
+    dict set port_slacks $name hold $corner $hold
+    if {$corner eq "slow"} {
+      dict set port_slacks $name setup $setup
+    }
+  }
+  close $file
+}
 set late_ports {}
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {$name in {clk ring_clk rst_n ring_rst_n}} continue
-  set path [find_timing_paths -from $port -path_delay min -corner slow]
-  if {$path ne "" && [get_property $path slack] < $port_hold_margin} {
+dict for {name slacks} $port_slacks {
+  if {min([dict get $slacks hold slow], [dict get $slacks hold fast]) < $port_hold_margin} {
     lappend late_ports $name
   }
 }
 puts "eco: [llength $late_ports] input ports within the hold margin"
 if {[llength $late_ports]} {
   set hold_misses 1
+}
+
+# Note how far this session's own figure for each such port lies from the
+# port sessions'. The offset comes from the reference register for the port
+# budgets, which a session with two corners may choose otherwise, so it
+# applies to every path from the port.
+proc port_slack {name side corner {through {}}} {
+  set options [expr {[llength $through] ? [list -through $through] : {}}]
+  set path [lindex [find_timing_paths -from [get_ports $name] {*}$options -path_delay $side -corner $corner -sort_by_slack] 0]
+  if {$path eq ""} {
+    return 1e30
+  }
+  return [get_property $path slack]
+}
+set port_offsets {}
+foreach name $late_ports {
+  foreach corner {slow fast} {
+    dict set port_offsets $name hold $corner \
+      [expr {[dict get $port_slacks $name hold $corner] - [port_slack $name min $corner]}]
+  }
+  set setup [dict get $port_slacks $name setup]
+  if {$setup ne "none"} {
+    dict set port_offsets $name setup [expr {$setup - [port_slack $name max slow]}]
+  }
 }
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
@@ -112,18 +152,65 @@ if {$setup_misses} {
   repair_timing -setup -repair_tns 100
 }
 
-# Delay each such port's path behind its input buffer
+# Delay each such port's late loads behind its input buffer, at their centre,
+# so that the input buffer keeps the long wire and each delay cell drives only
+# a short one. Loads on the port's setup paths stay on the input buffer. The
+# stages are counted from what a BUFx2 adds at least when a short wire drives
+# it (18 ps at the slow corner, 9 ps at the fast one), and the setup check
+# counts what one adds at most after a long wire (56 ps). The session's own
+# figures after the edit would mislead, because the long wire is then timed on
+# the placement estimate, about twice its extracted delay.
+set stage_delays {slow 18 fast 9}
+set stage_setup_delay 56
+set dbu [$block getDbUnitsPerMicron]
+set hold_delays 0
 foreach name $late_ports {
   set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == input"] 0]
   set cell [get_cells -of_objects $driver]
   set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  set box [[$block findInst [get_full_name $cell]] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set late_loads {}
+  set stages 0
+  set worst 1e30
+  set x 0
+  set y 0
+  foreach pin $loads {
+    set load_stages 0
+    foreach corner {slow fast} {
+      set slack [expr {[port_slack $name min $corner $pin] + [dict get $port_offsets $name hold $corner]}]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < $port_hold_margin} {
+        set need [expr {int(ceil(($port_hold_margin - $slack) / [dict get $stage_delays $corner]))}]
+        set load_stages [expr {max($load_stages, $need)}]
+      }
+    }
+    if {!$load_stages} continue
+    set stages [expr {max($stages, $load_stages)}]
+    lappend late_loads $pin
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {![llength $late_loads]} continue
+  set setup 1e30
+  if {[dict exists $port_offsets $name setup]} {
+    set setup [expr {[port_slack $name max slow $late_loads] + [dict get $port_offsets $name setup]}]
+  }
+  while {$stages && $setup - $stages * $stage_setup_delay < $port_setup_margin} {
+    incr stages -1
+  }
+  set location [list [expr {$x / [llength $late_loads] / $dbu}] [expr {$y / [llength $late_loads] / $dbu}]]
   regsub -all {[^A-Za-z0-9]} $name _ label
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-    -buffer_name hold_delay_$label -net_name hold_delay_$label
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $late_loads -location $location \
+      -buffer_name hold_delay_${label}_$stage -net_name hold_delay_${label}_$stage
+    incr hold_delays
+  }
+  puts "eco: $name, [llength $late_loads] of [llength $loads] loads, hold [format %.1f $worst] ps,\
+    setup [expr {$setup < 1e29 ? [format "%.1f ps" $setup] : "unconstrained"}], $stages delay cells at $location"
 }
+puts "eco: $hold_delays hold delay cells"
+
 # Take the tree's dummy loads off each such net and upsize its driver
 dict for {name net} $slow_clock_nets {
   foreach iterm [$net getITerms] {

@@ -38,6 +38,9 @@ if {$view in {func shift}} {
     error "views: extraction gave no $spef"
   }
   puts "views: wrote $spef"
+
+  # Time the model on the extracted wires, which extraction alone does not load
+  read_spef $spef
 }
 
 # Write each mode's constraints as timed on the built tree
@@ -50,11 +53,12 @@ if {$view in {func shift}} {
 }
 
 # Write the timing model from the functional constraints without their input
-# drivers, which the model would otherwise count into every arc
+# drivers and output loads, which the model would otherwise count into every
+# arc on top of the chip's own
 set source [open constraints/func.sdc]
 set undriven [open $views_dir/func_undriven.sdc w]
 foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* $line]} {
+  if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
     puts $undriven $line
   }
 }
