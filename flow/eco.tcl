@@ -44,7 +44,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_stage 7_eco_extracted
-set setup_misses [expr {[sta::worst_slack_cmd max] < 0}]
+# Repair setup to a margin (in ps), because the ECO's routing moves wires that
+# this session times on the old extraction: in flow run 12 a path that repair
+# left at +0.5 ps here read -12.0 ps in sign-off run 3.
+set setup_margin 20
+set setup_misses [expr {[sta::worst_slack_cmd max] < $setup_margin}]
 set hold_misses [expr {[sta::worst_slack_cmd min] < 0}]
 
 # Take each input port's hold and setup slack from the port sessions, which
@@ -75,29 +79,6 @@ if {[llength $late_ports]} {
   set hold_misses 1
 }
 
-# Note how far this session's own figure for each such port lies from the
-# port sessions'. The offset comes from the reference register for the port
-# budgets, which a session with two corners may choose otherwise, so it
-# applies to every path from the port.
-proc port_slack {name side corner {through {}}} {
-  set options [expr {[llength $through] ? [list -through $through] : {}}]
-  set path [lindex [find_timing_paths -from [get_ports $name] {*}$options -path_delay $side -corner $corner -sort_by_slack] 0]
-  if {$path eq ""} {
-    return 1e30
-  }
-  return [get_property $path slack]
-}
-set port_offsets {}
-foreach name $late_ports {
-  foreach corner {slow fast} {
-    dict set port_offsets $name hold $corner \
-      [expr {[dict get $port_slacks $name hold $corner] - [port_slack $name min $corner]}]
-  }
-  set setup [dict get $port_slacks $name setup]
-  if {$setup ne "none"} {
-    dict set port_offsets $name setup [expr {$setup - [port_slack $name max slow]}]
-  }
-}
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # Find the clock nets whose sinks come near the clock slew limit, 60 ps at the
@@ -126,9 +107,16 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set pin_counts {}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set net_pins_before {}
 foreach net [$block getNets] {
-  dict set pin_counts [$net getName] [llength [$net getITerms]]
+  dict set net_pins_before [$net getName] [net_pins $net]
 }
 
 # Repair on the extracted wires. repair_design skips a net held constant, so
@@ -149,65 +137,43 @@ if {$electrical_misses} {
   read_sdc constraints/func.sdc
 }
 if {$setup_misses} {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
-# Delay each such port's late loads behind its input buffer, at their centre,
-# so that the input buffer keeps the long wire and each delay cell drives only
-# a short one. Loads on the port's setup paths stay on the input buffer. The
-# stages are counted from what a BUFx2 adds at least when a short wire drives
-# it (18 ps at the slow corner, 9 ps at the fast one), and the setup check
-# counts what one adds at most after a long wire (56 ps). The session's own
-# figures after the edit would mislead, because the long wire is then timed on
-# the placement estimate, about twice its extracted delay.
+# Delay each such port ahead of its input buffer, so that the input buffer
+# keeps its wire and that wire is not routed again. Delay cells beside the far
+# loads split the wire, and routed again it lost up to 24 ps of hold on the
+# loads left on it. The stages are counted from what a BUFx2 adds at least
+# there (18 ps at the slow corner, 9 ps at the fast one), and the setup check
+# counts 22 ps a stage.
 set stage_delays {slow 18 fast 9}
-set stage_setup_delay 56
+set stage_setup_delay 22
 set dbu [$block getDbUnitsPerMicron]
 set hold_delays 0
 foreach name $late_ports {
-  set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == input"] 0]
-  set cell [get_cells -of_objects $driver]
-  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  set late_loads {}
   set stages 0
-  set worst 1e30
-  set x 0
-  set y 0
-  foreach pin $loads {
-    set load_stages 0
-    foreach corner {slow fast} {
-      set slack [expr {[port_slack $name min $corner $pin] + [dict get $port_offsets $name hold $corner]}]
-      set worst [expr {min($worst, $slack)}]
-      if {$slack < $port_hold_margin} {
-        set need [expr {int(ceil(($port_hold_margin - $slack) / [dict get $stage_delays $corner]))}]
-        set load_stages [expr {max($load_stages, $need)}]
-      }
+  foreach corner {slow fast} {
+    set slack [dict get $port_slacks $name hold $corner]
+    if {$slack < $port_hold_margin} {
+      set need [expr {int(ceil(($port_hold_margin - $slack) / [dict get $stage_delays $corner]))}]
+      set stages [expr {max($stages, $need)}]
     }
-    if {!$load_stages} continue
-    set stages [expr {max($stages, $load_stages)}]
-    lappend late_loads $pin
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  if {![llength $late_loads]} continue
-  set setup 1e30
-  if {[dict exists $port_offsets $name setup]} {
-    set setup [expr {[port_slack $name max slow $late_loads] + [dict get $port_offsets $name setup]}]
-  }
-  while {$stages && $setup - $stages * $stage_setup_delay < $port_setup_margin} {
+  set setup [dict get $port_slacks $name setup]
+  while {$stages && $setup ne "none" && $setup - $stages * $stage_setup_delay < $port_setup_margin} {
     incr stages -1
   }
-  set location [list [expr {$x / [llength $late_loads] / $dbu}] [expr {$y / [llength $late_loads] / $dbu}]]
+  set input_pin [lindex [get_pins -of_objects [get_nets $name] -filter "direction == input"] 0]
+  set box [[[sta::sta_to_db_pin $input_pin] getInst] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   regsub -all {[^A-Za-z0-9]} $name _ label
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $late_loads -location $location \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input_pin -location $location \
       -buffer_name hold_delay_${label}_$stage -net_name hold_delay_${label}_$stage
     incr hold_delays
   }
-  puts "eco: $name, [llength $late_loads] of [llength $loads] loads, hold [format %.1f $worst] ps,\
-    setup [expr {$setup < 1e29 ? [format "%.1f ps" $setup] : "unconstrained"}], $stages delay cells at $location"
+  puts "eco: $name, hold [dict get $port_slacks $name hold slow] ps slow and [dict get $port_slacks $name hold fast] ps fast,\
+    setup [expr {$setup eq "none" ? "unconstrained" : "$setup ps"}], $stages delay cells"
 }
 puts "eco: $hold_delays hold delay cells"
 
@@ -249,16 +215,22 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] cells new, resized or moved"
 
-# Remove the wires of every net on a changed cell or with a changed pin
-# count, and route them again
+# Remove the wires of every net on a changed cell or whose pins changed, pin
+# swaps included, and route them again
 set nets {}
+set rewired 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {![dict exists $pin_counts $name] || [llength [$net getITerms]] != [dict get $pin_counts $name]} {
-    dict set nets $name $net
+  if {[$net isSpecial]} continue
+  if {![dict exists $net_pins_before $name] || [net_pins $net] ne [dict get $net_pins_before $name]} {
+    incr rewired
+    if {[$net getWire] ne "NULL"} {
+      dict set nets $name $net
+    }
   }
 }
+puts "eco: $rewired nets with changed pins"
+
 dict for {name flag} $changed {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
