@@ -65,4 +65,4 @@ $(eval $(call formal_run,pipeline-load-early,lane_pipeline,LOAD_WAITS=false,comm
 model-clean:
 	rm -rf $(FORMAL_BUILD)
 
-include $(FORMAL_DIR)/packetizer.mk
+include $(FORMAL_DIR)/mutants.mk
