@@ -19,7 +19,7 @@ include model/model.mk
 include formal/model.mk
 
 # RTL, bench and mutants, then the flow through global placement
-ci: model-test function ci-flow check-floorplan-bad check-xprop check-bist-fault
+ci: model-test function formal-mutants formal-mutants-bad ci-flow check-floorplan-bad check-xprop check-bist-fault
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_JOBS)

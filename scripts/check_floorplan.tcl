@@ -258,22 +258,28 @@ puts "check_floorplan: [dict size $bumps] bumps checked"
 if {$signal_top_layer ne "M7"} {
   fail "the flow routes signals up to $signal_top_layer, not M7"
 }
+set routed_segments 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     fail "signal net [$net getName] has special wiring"
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-        fail "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      incr routed_segments
+      if {[[$decoder getLayer] getRoutingLevel] > 7} {
+        fail "signal net [$net getName] is routed on [[$decoder getLayer] getName]"
         break
       }
     }
   }
 }
+puts "check_floorplan: $routed_segments routed wire segments of signal nets checked for M8 and M9"
 
 # Trace a chain through buffers from a net to the next scan input or port
 proc next_link {net} {

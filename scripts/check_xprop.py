@@ -18,6 +18,11 @@ RUN_SECONDS = 1800
 
 KNOWN_LINE = re.compile(r"^(xprop: .*|\S+: \$finish called at .*|warning: ce_in=1, .*)$")
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+FLOP_CELL = re.compile(r"^(DFFHQNx[0-9]|SDFHx[0-9])_ASAP7_75t_(L|R|SL)$")
+CELL_MODULE = re.compile(r"^module\s+(\w+)\b.*?^endmodule\s*$", re.M | re.S)
+# Yosys names each flip-flop after its cell type, so a register that the RTL leaves
+# without a reset ends in $_DFF_P_ or $_DFFE_PP_, and one with a reset in $_SDFF...
+UNRESET_FLOP = re.compile(r"\$_DFFE?_[PN]{1,2}_\s*$")
 
 
 def sources(args, folder):
@@ -45,7 +50,66 @@ def sources(args, folder):
         design = [elaborate(design, folder / "elaborated")]
     models = [macro_model(name, folder / "models") for name in ("fakeram_256x128", "fakeram_256x64")]
     cells, _, _ = build(folder / "cells")
+    if args.netlist:
+        cells = unreset_starts(cells, design[0], folder / "cells")
     return design, models, cells
+
+
+def flop_model(name):
+    """A flip-flop cell that starts at a random value where the RTL gave it no reset."""
+    scan = name.startswith("SDFH")
+    ports = "QN, D, SE, SI, CLK" if scan else "QN, D, CLK"
+    inputs = "D, SE, SI, CLK" if scan else "D, CLK"
+    data = "SE ? SI : D" if scan else "D"
+    return f"""module {name} ({ports});
+	output QN;
+	input {inputs};
+	reg state;
+	function automatic bit unreset(input string path);
+		for (int i = 0; i + 8 <= path.len(); i++)
+			if (path.substr(i, i + 7) == "$_DFF_P_" || path.substr(i, i + 7) == "$_DFF_N_" ||
+			    (i + 10 <= path.len() && path.substr(i, i + 5) == "$_DFFE" && path.substr(i + 9, i + 9) == "_"))
+				return 1;
+		return 0;
+	endfunction
+	initial begin
+		state = 1'bx;
+		if (unreset($sformatf("%m")))
+			state = $urandom % 2;
+	end
+	always @(posedge CLK)
+		state <= {data};
+	assign #0.01 QN = ~state;
+endmodule
+"""
+
+
+def unreset_starts(cells, netlist, folder):
+    """Replace the flip-flop cells with models that start unknown, except that a
+    register which the RTL leaves without a reset starts at a random value, as in
+    silicon. Gate-level pessimism otherwise carries the unknown start of such a
+    register through reconverging logic that the RTL masks."""
+    text = Path(cells).read_text()
+    replaced = []
+
+    def swap(match):
+        if FLOP_CELL.match(match.group(1)):
+            replaced.append(match.group(1))
+            return flop_model(match.group(1))
+        return match.group(0)
+
+    text = CELL_MODULE.sub(swap, text)
+    if not replaced:
+        raise ValueError(f"{cells} holds no flip-flop cell to replace")
+    target = Path(folder) / "cells_xprop.v"
+    target.write_text(text)
+    names = re.findall(r"^\s*(?:DFFHQNx[0-9]|SDFHx[0-9])_ASAP7_75t_\w+\s+(\\\S+|\S+)", Path(netlist).read_text(), re.M)
+    unreset = sum(1 for name in names if UNRESET_FLOP.search(name))
+    if not names:
+        raise ValueError(f"{netlist} holds no flip-flop")
+    say(f"check-xprop: {len(names)} flip-flops; the {unreset} that the RTL leaves without a reset start at random"
+        " values, the rest unknown")
+    return target
 
 
 def main():
