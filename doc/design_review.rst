@@ -198,3 +198,105 @@ written, by working cases through the rules.
      - low
      - The interface requires one alphabet size per context.
      - Not tested: a rule on mode decision
+
+Findings after the first sign-off
+---------------------------------
+
+These were found by reading what the first whole sign-off and its ECO had
+produced, and while the hand-off views were written. Sign-off runs and flow
+runs are those of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The ECO's hold delays stood beside the west input buffers and drove
+       the ~150 um wires to lane 2's symbol FIFO entries: 15 data pins at
+       342.8 ps against 320 ps at SS (sign-off run 2).
+     - high
+     - Each late port's delay stands between the port and its input buffer,
+       which keeps its long wire.
+     - Sign-off runs 3 and 4: no pin over the slew limit
+   * - S-2
+     - The ECO timed the port budgets in a session that read the
+       constraints before the extraction and chose another reference
+       register than sign-off: hold 36.4 ps high at SS on every ``clk`` port
+       of flow run 11, hence a blanket 30 ps margin at 37 ports.
+     - medium
+     - One session per corner times the ports as sign-off does (within
+       0.01 ps of sign-off run 2 on the same database). The margins of 5 ps
+       come from the measured change that the ECO's routing makes.
+     - Run record "BIST backgrounds, port timing in the ECO, and the clean
+       run"; flow run 12 delayed one port
+   * - S-3
+     - Memory BIST with one solid data background cannot see a bridge or a
+       coupling fault between two bits of one word.
+     - high
+     - March C- runs over a solid and seven stripe backgrounds (20,516
+       cycles). The only RTL change after the freeze.
+     - ``make check-bist-fault`` (two bridges and a coupling fault inside a
+       word, on both macro types, RTL and final netlist); its bad input is a
+       retention fault that March C- cannot see
+   * - S-4
+     - Four mutants survived sign-off run 2: the wrapper's fail flag stuck at
+       0, two in the byte output's word queue, one in the packetizer taken to
+       be equivalent without a proof.
+     - medium
+     - The bench gains a BIST run with a stuck-at cell in one macro model,
+       and tiles that fill the word queue so that a flush waits. The
+       packetizer mutant, and a new one in the stripe logic, are proved
+       equivalent.
+     - ``bist`` run with ``+fault_macro``, ``adapt`` run,
+       ``make formal-mutants``
+   * - S-5
+     - The sign-off excerpt showed the first path of each report, not the
+       one with the least slack.
+     - low
+     - The excerpt takes the least-slack path over all path groups and
+       checks it against the run's own figure.
+     - ``scripts/signoff_excerpt.py``
+   * - S-6
+     - The run table named flow run 11's commit as "this commit".
+     - low
+     - Every row names its commit by hash.
+     - The run table
+   * - S-7
+     - The wrapper compared the read data with the word on the macro's
+       write port, so the functional write data had a timed path into the
+       BIST fail flag: -12.0 ps at SS (sign-off run 3). The same compare
+       pairs each read pin with its write pin across the macro's pin edge.
+     - medium
+     - The ECO repairs setup to a 20 ps margin. Comparing with the BIST's own
+       test word removes the path, and needs the flow run again from
+       synthesis.
+     - Sign-off run 4; the RTL change is an open item
+   * - S-8
+     - The Liberty views were written without the extracted parasitics,
+       228 ps of setup too low at one symbol input at SS.
+     - high
+     - Each view reads its corner's extraction before the timing model is
+       written, and leaves out the output loads as well as the input
+       drivers.
+     - Integration notes, "Timing at the ports"
+   * - S-9
+     - Mirrored, the block's bump sites move to x = 45.158 + 50k um and the
+       rails of every column swap, so a mirrored instance placed by the R0
+       rule misses its bumps.
+     - high
+     - The integration notes give the bump position that each orientation
+       needs.
+     - Integration notes, "Bumps and orientation"
+   * - S-10
+     - The die is not a whole number of bump pitches, so four instances side
+       by side would see the bumps at offsets that the drop was not analysed
+       at.
+     - medium
+     - The integration notes give placement pitches that keep every
+       instance at the analysed offset, and their area.
+     - Integration notes, "Placing four instances"

@@ -132,6 +132,26 @@ estimate.
      - 0
      - 19,278
      - First sign-off and the timing ECO
+   * - 12
+     - 5d41e74 to routing, 5337f69 for the ECO
+     - fresh clone, synthesis to ECO (BIST backgrounds, port timing per corner)
+     - +171.9 (estimate)
+     - 0
+     - -21.8 (estimate)
+     - 0
+     - 0
+     - 19,415
+     - BIST backgrounds, port timing in the ECO, and the clean run
+   * - 13
+     - 2ad9bd0
+     - ECO again on run 12's routed database, setup repaired to 20 ps
+     - +142.2 (estimate)
+     - 0
+     - -21.8 (estimate)
+     - 0
+     - 0
+     - 19,417
+     - BIST backgrounds, port timing in the ECO, and the clean run
 
 Sign-off runs
 -------------
