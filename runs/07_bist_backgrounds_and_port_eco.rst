@@ -51,9 +51,15 @@ slow corner and 9 ps at the fast one, which sets the number of stages.
 
 Each late port's delay now stands between the port and its input buffer, so
 that the input buffer keeps its wire unrouted. A trial on flow run 11's
-routed database with the delays beside the far loads showed that splitting
-the input buffer's wire and routing it again cost up to 24 ps of hold on the
-loads left on it.
+routed database with the delays beside the far loads (33 ports, 36 BUFx2)
+mended the slew (worst data pin 307.1 ps at SS) but lost hold: splitting the
+input buffer's wire and routing it again cost up to 24.1 ps on the loads left
+on it, -7.0 ps on ``sym_data[81]`` in sign-off (``--only
+slack,electrical,clocks``). The same trial's routing also put lane 1's
+byte-output clock leaf on M2 and M3, at 76.6 ps of clock-pin slew at TT,
+where flow run 11 had 39.1 ps. Two trials of the final form on flow run 11's
+database were stopped by the memory limit, so that form has been routed only
+in flow runs 12 and 13, where a single port (``scan_in[0]``) needed a delay.
 
 Flow run 12
 -----------
@@ -83,7 +89,10 @@ folder (``build`` a link to an empty folder under /var/cache), at 8 threads:
      - 60 min 43 s
      - 0 violations, 527,475 um of wire
 
-The ECO stage (commit 5337f69) found one input port within the hold margin,
+``make signoff`` at commit 5337f69 then ran synthesis again, because the
+bench's run list in ``design.json`` had changed, and it wrote the same
+netlist, so the floorplan and later stages up to routing were not rebuilt.
+The ECO stage found one input port within the hold margin,
 ``scan_in[0]`` at +1.1 ps, and three clock nets near the slew limit. Its
 routing took 52 minutes and 25.9 GB.
 
@@ -211,3 +220,92 @@ trial in a scratch build, with the wrappers comparing the read data against
 the BIST's own test word instead of the macro's write port, gave 646,317 um at
 global routing and -1.6 ps of setup there, so that change alone does not
 bring the wire length back. The cause was not found.
+
+Sign-off runs 5 to 7
+--------------------
+
+``signoff run signoff/mahogany_tgp.toml -j 8 --record`` on the same database
+(sign-off run 5, commit b92743a) gave SIGNOFF PASS with 28 checks and wrote
+``runs/signoff.csv``, committed as b9122fb. ``make signoff`` was then run once
+more in the fresh clone at b9122fb. No stage input had changed, so make went
+straight to the sign-off command (sign-off run 6)::
+
+    SIGNOFF PASS mahogany_tgp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and then to the project's checks, which all passed::
+
+    check-xprop: PASS (netlist build/flow/final.odb)
+    check-bist-fault: PASS (13 cases)
+    check-scan: PASS (8 chains of 963, 964, 964, 964, 964, 964, 964, 280 flops shifted)
+    check-slvt: PASS (SLVT 0.00% of 57836 cells, limit 35%)
+    check-ir-scaled: PASS (worst 1.8159% at 1.25 times the power, limit 3%)
+    check_floorplan: PASS
+    signoff: sign-off command and project checks passed
+
+ The release run
+(``--release``, sign-off run 7, same commit and database) gave the same
+verdict with the record check passed. Sign-off runs 4 to 7 read the same
+figures: setup +5.7 ps (func, SS), hold +5.5 ps (FF), 527,602 um of wire,
+65.8 mW, IR 1.45 %. The mutant check counted 29 of 30 in runs 4 and 5 and
+30 of 30 in runs 6 and 7, because sign-off's own equivalence proof of the
+stripe mutant (survivor 7, proved by ``make formal-sram-stripe``) finished in
+time only in the later runs; 19 of 20 in control in each, the survivor being
+the packetizer mutant proved by ``make formal-packetizer``.
+
+Worst register-to-register path
+-------------------------------
+
+In sign-off run 4 the path with the least setup slack of every group at SS is
+a register-to-register path of the ``func`` mode, +5.7 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Delay (ps)
+     - Arrival (ps)
+   * - Launch clock
+     - tree to ``g_lane[0].u_lane.s4_valid``
+     - 331.4
+     - 331.4
+   * - Clock to QN
+     - SDFHx4
+     - 68.7
+     - 400.1
+   * - Lane pipeline valid to the bank's write select
+     - BUFx24, NOR2, four BUFx24 (10 to 40 loads each)
+     - 349.5
+     - 749.6
+   * - Write-data select of one bit
+     - NOR2, AO21, AO21, BUFx6f
+     - 132.2
+     - 881.8
+   * - Compare with the read data and OR tree
+     - XOR2, OR5, OR5, OR4, OR4, OR5
+     - 323.8
+     - 1205.6
+   * - Sense select and flag enable
+     - NAND2, OA21, NOR2
+     - 134.7
+     - 1340.3
+   * - Required
+     - capture clock 271.2 ps after the edge, -35 uncertainty, +23.5
+       reconvergence pessimism, -24.7 setup
+     -
+     - 1346.0
+
+The path is the one that sign-off run 3 found at -12.0 ps on lane 1. It is
+long because the valid flag of the lane pipeline fans out to the write-data
+select of all 128 bits through a buffer tree, and the wrapper's compare then
+takes the selected word into a 128-input OR tree. The flag only changes while
+BIST runs, when the select is held by ``bist_mode``, so the path limits the
+clock although it never carries a functional transition; an expected word
+built at the read pins would take the write data out of it (open item).
+
+Not checked
+-----------
+
+* The ECO's setup repair reaches +20 ps on its own figures and +5.7 ps in
+  sign-off; the difference was not traced further than the ECO's routing.
+* The cause of the wire length rise was not found.

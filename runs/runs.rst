@@ -193,3 +193,53 @@ corners.
      - 1.32
      - 0
      - First sign-off and the timing ECO
+   * - 3
+     - 12
+     - 5337f69
+     - SIGNOFF FAIL, 26 passed
+     - slack, electrical (pending rows to remove), record
+     - -12.0
+     - +5.9
+     - 1.45
+     - 0
+     - BIST backgrounds, port timing in the ECO, and the clean run
+   * - 4
+     - 13
+     - fdf263f
+     - SIGNOFF FAIL, 28 passed
+     - record (wire length)
+     - +5.7
+     - +5.5
+     - 1.45
+     - 0
+     - BIST backgrounds, port timing in the ECO, and the clean run
+   * - 5
+     - 13
+     - b92743a, with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - none (record not applicable while recording)
+     - +5.7
+     - +5.5
+     - 1.45
+     - 0
+     - BIST backgrounds, port timing in the ECO, and the clean run
+   * - 6
+     - 13
+     - b9122fb, ``make signoff``
+     - SIGNOFF PASS, 29 passed
+     - none
+     - +5.7
+     - +5.5
+     - 1.45
+     - 0
+     - BIST backgrounds, port timing in the ECO, and the clean run
+   * - 7
+     - 13
+     - b9122fb, with ``--release``
+     - SIGNOFF PASS, 29 passed
+     - none
+     - +5.7
+     - +5.5
+     - 1.45
+     - 0
+     - BIST backgrounds, port timing in the ECO, and the clean run

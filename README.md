@@ -6,47 +6,67 @@ lane's tiles with the AV1 multi-symbol range coder and its count-based adaptatio
 hold every tile to a byte budget by rolling superblocks back and asking mode
 decision to resend them, and the packetizer sends the finished tiles as
 tile-group OBUs within the network MTU on a 64-bit AXI4-Stream port. Settings and
-status sit on the chip's register ring. The block (`mahogany_tgp`) is one flat
-level in ASAP7 at 900 MHz, with nine SRAM macros, and the chip places it four
-times.
+status sit on the chip's register ring, and a memory BIST tests the nine SRAM
+macros. The block (`mahogany_tgp`) is one flat level in ASAP7 at 900 MHz, and
+the chip places it four times.
 
-![Layout of mahogany_tgp](doc/layout.png)
+![Floorplan of mahogany_tgp](doc/layout.png)
 
-The design is **not signed off**. The latest whole sign-off run (sign-off run 2
-in `runs/runs.rst`) failed only the electrical check, on the slew of 15 data
-pins (342.8 ps against 320 ps at SS) that the ECO's hold buffers caused. The RTL is
-frozen at commit 8a824e0, with a die of 220.158 x 149.040 um (32,812 um2) and a
-core of 215.838 x 144.720 um (31,236 um2). After the freeze, an RTL change needs
-a reason from a report, a review or a failing test, given in its commit. Open
-items stand in `signoff/pending` and under "Open items" below.
+The picture shows the final database of flow run 13: the nine SRAM macros in
+dark grey, the placed cells in light grey with the flip-flops of lanes 0, 1
+and 2 in blue, orange and green, the packetizer's in red, the ring, settings
+and BIST registers in violet and the clock tree in yellow, under the M9 supply
+straps (VDD red, VSS blue). `make picture` draws it.
+
+The design is **signed off**. In a fresh clone whose build folder started
+empty, `make signoff` ran the sign-off command on the final database of flow
+run 13 (sign-off run 6, commit b9122fb): SIGNOFF PASS, 29 checks passed, none
+pending. The project's own checks in the same run all passed: four-state runs
+on the RTL and the final netlist, BIST fault cases on the RTL and the final
+netlist (13 each), scan shift through all eight chains, the SLVT share, the
+drop at 1.25 times, and the floorplan and scan targets on the final database.
+The release run that followed, `signoff run signoff/mahogany_tgp.toml
+--release` (sign-off run 7), also gave SIGNOFF PASS with 29 checks. The stages
+up to detailed routing of that build folder were made at commit 5d41e74 and the
+ECO and later stages at commit 2ad9bd0. Synthesis ran once more at 5337f69,
+because the bench's run list in design.json had changed, and wrote the same
+netlist, so nothing after it was rebuilt. A single uninterrupted `make signoff`
+from synthesis at one commit was not run (`runs/runs.rst`, record "BIST
+backgrounds, port timing in the ECO, and the clean run").
+
+The RTL was frozen at commit 8a824e0 with a die of 220.158 x 149.040 um
+(32,812 um2) and a core of 215.838 x 144.720 um (31,236 um2). One RTL change
+followed, with its reason from a review: memory BIST runs over eight data
+backgrounds (commits b18bb8a and 5d41e74). Every figure below comes from
+sign-off run 6 on flow run 13 unless another run is named. Every SRAM timing,
+power and IR figure rests on the typical-only SRAM views and the stated SRAM
+powers, and is an estimate.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock 900 MHz at SS, 35 ps setup uncertainty, 5 % OCV | setup slack >= 0 | +19.0 ps (func, SS) | sign-off run 2 |
-| Hold at every corner, 8 ps uncertainty | hold slack >= 0 | +1.7 ps (func), +1.7 ps (shift), worst corner | sign-off run 2 |
-| Scan shift and ring clock at 100 MHz | setup slack >= 0 | +905.9 ps (shift, worst corner) | sign-off run 2 |
-| Port budgets (500, 445, 610 ps, 4 ns) | from the mean arrival | sdc check passed | sign-off run 2 |
-| Registers on port paths | within 5 % or 30 ps of the mean | 49.3 ps | sign-off run 2 |
-| Clock-pin slew at TT | at most 60 ps | 39.1 ps | sign-off run 2 |
-| Size | about 50,000 cells | 51,800 cells after synthesis (47,216 without buffers), 57,682 placed | sign-off run 2 |
-| Outline at 56 % starting utilization, about 3:2 | fixed at RTL freeze | core 215.838 x 144.720 um (1.49:1), 56.00 % at the floorplan, 61.7 % final | floorplan check; sign-off run 2 |
-| Signal routing on M1 to M7 | no signal above M7 | M7 894 um, M8 and M9 none; routing passed | sign-off run 2 |
-| SLVT share | at most 35 % of cells | 0.00 % | check-slvt on the final database |
-| Static IR drop at 1.25 times the workload's power | at most 3 % per rail | 1.65 % (1.32 % at 64.9 mW), estimate | sign-off run 2 and check-ir-scaled |
-| Throughput, lowest lane | 0.5 symbols per cycle | 0.5026 (whole tiles with loads and flush: 0.4621) | workload run, sign-off run 2 |
-| Coverage | 90 % of lines and branches | 99.4 % and 98.5 % | sign-off run 2 |
-| Mutants caught | 26 of 30 and 14 of 20 in control | 29 of 30 and 17 of 20 | sign-off run 2 |
-| DRC and LVS | no class of error beyond a stock block's | DRC 0 (stock markers 39909), LVS passed | sign-off run 2 |
-
-"Sign-off run 2" is the whole run of `signoff run signoff/mahogany_tgp.toml -j 8
---record` on the final database of flow run 11. Its
-verdict was SIGNOFF FAIL on one check, electrical, with 27 checks passed and
-every timing check passed in both modes at SS, TT and FF. The two failing items
-now stand in `signoff/pending`. Every SRAM timing figure and every power and IR
-figure rests on the typical-only SRAM views and the stated SRAM powers, and is
-an estimate.
+| Core clock 900 MHz at SS, 35 ps setup uncertainty, 5 % OCV | setup slack >= 0 | +5.7 ps (func, SS); +246.3 ps at TT, +285.9 ps at FF | sign-off run 6 |
+| Hold at every corner, 8 ps uncertainty | hold slack >= 0 | +5.5 ps (FF, func and shift) | sign-off run 6 |
+| Scan shift and ring clock at 100 MHz | setup slack >= 0 | +829.9 ps (shift, SS, worst over all path groups) | sign-off run 6 |
+| Port budgets (500, 445, 610 ps, 4 ns) | from the mean arrival | sdc and constrained checks passed | sign-off run 6 |
+| Registers on port paths | within 5 % or 30 ps of the mean | 23.9 ps | sign-off run 6 |
+| Clock-pin slew at TT | at most 60 ps | 52.5 ps | sign-off run 6 |
+| Data-pin slew, capacitance at SS | at most 320 ps | electrical check passed in both modes | sign-off run 6 |
+| Size | about 50,000 cells | 52,131 cells after synthesis (47,743 logic cells), 57,836 placed | sign-off run 6 |
+| Outline, 3:2 | die at most 32,813 um2 (fixed at RTL freeze) | 220.158 x 149.040 um, 32,812 um2; core 215.838 x 144.720 um (1.49:1) | sign-off run 6 |
+| Starting utilization | 56 % | 56.00 % at the RTL freeze (commit 8a824e0), 56.35 % after the BIST change in the frozen outline; 62.2 % final | floorplan check, flow run 12; sign-off run 6 |
+| Signal routing on M1 to M7 | no signal above M7 | M7 5,344 um, M8 and M9 none | sign-off run 6, floorplan check on the final database |
+| SLVT share | at most 35 % of cells | 0.00 % (all 57,836 cells LVT) | check-slvt, make checks of make signoff |
+| Static IR drop at 1.25 times the workload's power | at most 3 % per rail | VDD 1.82 % (1.45 % at 65.8 mW), VSS 1.43 %, estimate | sign-off run 6 and check-ir-scaled |
+| Throughput, lowest lane | 0.5 symbols per cycle | 0.5026 (whole tiles with loads and flush: 0.4621) | workload run, sign-off run 6 |
+| Coverage | 90 % of lines and branches | 99.6 % and 98.7 % | sign-off run 6 |
+| Mutants caught | 26 of 30 and 14 of 20 in control | 30 of 30 and 19 of 20; the survivor, and one in sign-off run 4, proved equivalent (`make formal-mutants`) | sign-off run 6 |
+| DRC and LVS | no class of error beyond a stock block's | DRC 0 (41,430 markers of stock rules), LVS passed | sign-off run 6 |
+| Memory BIST on the final netlist | passes, and fails with the faulty macro's flag | passes with good macros; each of 12 fault cases (stuck-at, coupling and address faults between words, bridges and coupling inside a word) fails with its macro's flag alone | check-bist-fault-netlist, make checks of make signoff |
+| Scan shift through every chain | every chain shifts | 8 chains of 963, 964, 964, 964, 964, 964, 964 (clk) and 280 (ring_clk) flip-flops shifted | check-scan, make checks of make signoff |
+| Four-state run after reset | no control output unknown | RTL and final netlist passed | check-xprop, make checks of make signoff |
+| Power at the workload | (stated for the grid) | 65.8 mW, of which 47.3 mW in the SRAMs (estimate) | sign-off run 6 |
 
 ## Using the repository
 
@@ -56,21 +76,25 @@ The test command, which CI runs from `.ci/run` on a clean clone, is:
 
 It runs the reference model's self-test, the sign-off command on the RTL and
 bench (`signoff run signoff/mahogany_tgp.toml --only lock,design,bench,mutants,coverage`),
-the flow through global placement with its checks and `signoff run --early` on
-the placed database, the floorplan check on a bad input, and the four-state and
-BIST-fault simulations.
+the equivalence proofs of the mutants that the bench cannot catch and their
+bad inputs, the flow through global placement with its checks and
+`signoff run --early` on the placed database, the floorplan check on a bad
+input, and the four-state and BIST-fault simulations on the RTL. It took
+15 minutes on a clean clone of commit b92743a.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI checks above, 10 to 25 minutes on 8 threads |
-| `make signoff` | Every stage from synthesis to GDS, then the whole sign-off and the project's own checks |
-| `make all` | The hand-off views in `build/flow/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode |
+| `make ci` | The CI checks above |
+| `make signoff` | Every stage from synthesis to GDS, ECO included, then the whole sign-off and the project's own checks, which run even when the sign-off command fails |
+| `make all` | The hand-off views in `build/flow/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the timing reports of both modes at SS, TT and FF in `build/flow/reports/` |
+| `make checks` | The project's own checks on the final database: scan shift through every chain, four-state runs on RTL and netlist, BIST fault cases on RTL and netlist, SLVT share, IR drop at 1.25 times, floorplan and scan targets |
+| `make formal-mutants` | Equivalence proofs of the two mutants that no test can catch |
 | `make model` | The Murphi models of the retry protocol, tile grouping and lane pipeline (outside CI) |
-| `make model-test` | The reference model's self-test |
 | `make picture` | `doc/layout.png` from the final database |
 
 `build/` holds every product and is never committed. Point it at a cache folder
-(`ln -s /var/cache/NAME build`) before the first run if you like.
+(`ln -s /var/cache/NAME build`) before the first run if you like. Every stage
+is redone when the content of its inputs changes, not their dates.
 
 ## Tools
 
@@ -78,8 +102,9 @@ The project needs these installed tools:
 
 - `signoff`, the sign-off command. It is the project's sign-off: only its
   SIGNOFF PASS signs the design off.
-- Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout,
-  with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- Yosys with `read_slang`, sby with ABC, OpenROAD, Verilator, Icarus Verilog
+  and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in
+  `$FLOW_HOME`. ImageMagick's `convert` for the pictures.
 - Python 3 (standard library only).
 - Rumur, for `make model` only.
 
@@ -90,31 +115,51 @@ The project needs these installed tools:
 - `doc/interface.rst`: ports, words, registers and ring frames.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/protocol_models.rst`: the Murphi models and their findings.
-- `doc/power_grid.rst`: the grid and its drop results.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/power_grid.rst`: the grid from the bumps down, power by group and the
+  drop results.
+- `doc/integration.rst`: notes for chip integration: bumps and orientation,
+  placing four instances, clocks, scan chains, ring, resets, memory BIST and
+  the timing at the ports.
 - `runs/runs.rst`: every flow and sign-off run, with a record of each that
-  decided something; `runs/signoff/` holds short excerpts of the sign-off
-  reports, written by `scripts/signoff_excerpt.py`.
+  decided something. `runs/signoff/` holds short excerpts of the sign-off
+  reports (`scripts/signoff_excerpt.py`), and `runs/timing/` excerpts of the
+  hand-off timing reports (`scripts/timing_excerpt.py`).
 
 ## Open items
 
-- `electrical` (sign-off run 2): 15 data pins of lane 2's symbol FIFO entries
-  reach 342.8 ps of slew at SS against 320 ps, in both modes. The ECO's
-  hold-delay buffers (BUFx2) stand beside the west input buffers and drive the
-  long wires to lane 2 themselves. The next ECO places them beside their loads.
-- Mutant survivors, within the bars (29 of 30, 17 of 20): the SRAM wrapper's
-  fail flag stuck at 0 (only a faulty memory shows it, which
-  `make check-bist-fault` does), two in the byte output's word FIFO that no run
-  reaches, and one in the packetizer that is taken to be equivalent but was not
-  proved.
-- Memory BIST writes one data bit across the whole word, so it cannot see a
-  bridge between bits of one word (`make check-bist-fault-bad` shows this).
-- The flow times port budgets in sessions with two corners, which take another
-  reference register than sign-off does. The ECO therefore keeps a 30 ps hold
-  margin at the input ports.
-- `make signoff` was not run from a fresh clone. The final database was built
-  by `make` stage by stage in one build folder from the committed scripts and
-  RTL, with synthesis redone after the last RTL change.
+Nothing stands in `signoff/pending`. These are known weaknesses and checks
+that were not done:
+
+- The SRAM wrappers compare the read data with the word on the macro's write
+  port. That gives the functional write data a timed path into the BIST fail
+  flags, which cost -12.0 ps of setup at SS in sign-off run 3 and holds the
+  worst setup path now (+5.7 ps, after the ECO's setup repair to a 20 ps
+  margin). Comparing with an expected word built at the read pins removes the
+  path, and needs the flow again from synthesis.
+- The wire length rose by 23 % with the BIST change (527,602 um against
+  428,923 um in flow run 11), already at global routing. A trial that
+  compared the read data with the BIST's test word did not lower it, and the
+  cause was not found.
+- The worst data-pin slew at SS is 318.4 ps against the limit of 320 ps (flow
+  run 13's timing reports), so the margin there is small.
+- Memory BIST has no pause element, so it cannot see a retention fault that
+  needs longer than about 660 cycles without a write
+  (`make check-bist-fault-bad`).
+- The bench's faulty-macro run covers the CDF banks only. A tile buffer's
+  fail flag is reached by `make check-bist-fault` but by no bench run, so two
+  lines of `mtgp_sram_256x64.sv` stay uncovered.
+- The netlist run of `make check-xprop` starts every register that the RTL
+  leaves without a reset at a random value, because gate-level pessimism
+  otherwise carried the unknown start of the tile buffers' size registers to
+  the outputs. That rule has been seen to pass, but not yet to fail on a bad
+  netlist; the RTL run fails on its bad input. The floorplan check's test of
+  the routing layers has no bad input either.
+- The two mutant proofs start from zeros and cover the RTL as Yosys reads it.
+- The Liberty views carry no OCV derates: at SS the routed block needs 8 to
+  29 ps more setup and 7 to 22 ps more hold than they state (Integration
+  notes, "Timing at the ports").
+- The per-level split of the static drop was not measured; sign-off gives
+  pin voltages only. The grid geometry tables of the Power grid document were
+  read from flow run 11, whose grid flow run 13 builds unchanged.
 - The Murphi models leave out the coder arithmetic, resets, BIST, frame
   settings and the four-word input buffer (`doc/protocol_models.rst`).
-
