@@ -383,8 +383,15 @@ at zero, while ``RETRY_COUNT``, ``LANE_STATUS`` and ``OBU_COUNT``, which count
 since the core reset, go on from their values before BIST. Every table must
 then be loaded again before use.
 A BIST run takes ``8 * (10 * 256 + 4) + 16`` (20,528) cycles of ``clk`` or
-fewer, 22.8 us at 900 MHz. ``STATUS`` bits 0 to 2 and ``BIST_FAIL`` do not say
-which background failed, only which macro. Because the
+fewer, 22.8 us at 900 MHz. From release 1.2, each macro's read data are
+compared with the test word that its wrapper forms from the March value and
+the background, taken ahead of the select onto the macro's write port. A fault
+on that select's BIST input (two swapped bits, an inverted or a stuck bit) is
+then reported as a failure of that macro, and the functional write data take
+no part in the result. Release 1.1 compared with the word on the write port,
+which reports a stuck bit there but not a swap or an inversion.
+``STATUS`` bits 0 to 2 and ``BIST_FAIL`` do not say which background failed,
+only which macro. Because the
 status copy is refreshed every 64 ``ring_clk`` cycles at most, ``STATUS`` can
 show the previous run's result for one refresh after a start: wait for bit 0
 before reading bit 1. A write of 3 to ``CONTROL`` clears ``BIST_REFUSED`` and

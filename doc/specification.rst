@@ -329,10 +329,36 @@ multiplexes the BIST controller onto the macro while ``bist_mode`` is high and
 compares the read data with the expected pattern one cycle after each BIST
 read. The controller sends the March value and a three-bit background number,
 and the wrapper inverts the value in each bit that the background selects by
-its index, both for the write data and for the expected pattern. Its fail flag has no reset and is cleared at the start of a BIST run, so
+its index to form its test word (``test_word``). The test word is both the
+write data of the BIST and the expected pattern. Its fail flag has no reset and is cleared at the start of a BIST run, so
 it survives the lane reset that BIST applies. A macro has all its signal pins
 on one vertical edge (M4) and its supply pins as M4 stripes, and it blocks M1
 to M4.
+
+From release 1.2 the wrapper compares the read data with its own test word,
+taken ahead of the select onto the macro's write port (``macro_wdata``).
+Release 1.1 compared it with ``macro_wdata``. The two words are equal in
+every cycle in which ``bist_check`` is asserted, because ``bist_mode`` is
+held through the drain that follows the last read, so BIST gives the same
+result on a good or faulty macro with either compare. They differ in two
+ways:
+
+* The functional write data no longer reach the fail flags. Through
+  ``macro_wdata`` they did, by the 128-input or 64-input OR tree of the
+  compare, and that path held the worst setup slack of sign-off run 8, +5.7 ps
+  at SS from lane 0's ``s4_valid`` through the write-data select into a BIST
+  fail flag.
+* A fault on the select's BIST leg is seen. The compare with ``macro_wdata``
+  compares a faulty word with itself and misses every fault that turns the
+  complemented test word into the complement of the faulty word, such as two
+  swapped bits or one inverted bit. A stuck bit there is seen by either
+  compare.
+
+The files under ``rtl/`` stay those of release 1.1, so that the flow rebuilds
+release 1.1's database unchanged. The new compare is carried by the patch
+``eco/bist_compare.patch``, which ``make eco-rtl`` applies to a copy of the
+RTL in ``build/eco/rtl``, and it is implemented in the layout by the release
+1.2 ECO on release 1.1's routed database.
 
 The macro is single-ported. The design never writes and reads one macro in the
 same cycle, drives ``ce_in`` low when idle, and never uses read data from a
@@ -530,7 +556,29 @@ The RTL is frozen at commit 8a824e0, and the outline with it:
 The core holds the cells with scan flip-flops (6,957 um2) and the macros
 (10,533.6 um2) at 56.00 % at the floorplan. After the freeze, an RTL change
 needs a reason from a report, a review or a failing test, given with the
-change.
+change. Two changes have followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.0
+     - March C- runs over a solid and seven stripe data backgrounds
+     - One solid background cannot see a bridge or a coupling fault between
+       two bits of one word (Design review, "Findings after the first
+       sign-off", S-3)
+   * - 1.2
+     - Each SRAM wrapper compares the read data with its own test word, not
+       with ``macro_wdata``. Carried by the patch in ``eco/`` and built by
+       the release 1.2 ECO, with ``rtl/`` left at release 1.1.
+     - The worst setup path of sign-off run 8 (+5.7 ps at SS) ran from lane
+       0's ``s4_valid`` through the write-data select into a BIST fail flag
+       (Design review, "Findings after the first sign-off", S-7). The
+       compare on ``macro_wdata`` also misses two swapped bits or an
+       inverted bit on the select's BIST leg.
 
 The floorplan follows the data flow from west to east. A west strip of 10 um
 holds the symbol skid buffers and retry registers next to their ports. The east
@@ -711,6 +759,39 @@ simulation through every chain, a four-state Icarus run in which no control
 output is unknown after reset, the floorplan and scan targets, the SLVT share
 (at most 35 % of cells), skew at the port registers, BIST failing on a faulty
 memory model, and the drop at 1.25 times the power.
+
+The BIST fault check (``make check-bist-fault``) runs March C- against RAM
+models that hold one fault each: stuck-at, coupling and address faults, two
+bridges and a coupling fault inside a word, and a retention fault, on both
+macro types. For release 1.2, ``make eco-check-bist-fault`` runs the same cases
+on the patched RTL, together with faults on the BIST leg of one wrapper's
+write-port select, planted in a copy of the wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Case
+     - Fault on the BIST leg
+     - Compare on ``test_word``
+     - Compare on ``macro_wdata``
+   * - ``leg_swap``
+     - Bits 0 and 1 swapped
+     - Fails
+     - Passes
+   * - ``leg_invert``
+     - Bit 0 inverted
+     - Fails
+     - Passes
+   * - ``leg_stuck``
+     - Bit 2 held at 1
+     - Fails
+     - Fails
+
+``make eco-check-bist-leg-old`` plants the same faults in release 1.1's
+wrappers and requires the result of the last column. A netlist holds no
+wrapper to plant a leg fault in, so the check on the ECO's final netlist
+(``make eco-check-bist-fault-netlist``) runs the memory faults only.
 
 Sign-off (``signoff run``) judges the rest: the testbench on RTL and netlists,
 coverage and mutants, equivalence, clock-domain crossings, setup and hold in

@@ -36,7 +36,7 @@ def sources(args, folder):
             say(f"check-xprop: wrote its netlist to {netlist}")
         design = [netlist]
     else:
-        design = [Path(name) for name in args.rtl] if args.rtl else rtl_sources(ROOT)
+        design = [Path(name) for name in args.rtl] if args.rtl else rtl_sources(ROOT, args.design)
     if args.case:
         case = Path(args.case)
         replaced = set(MODULE.findall(case.read_text()))
@@ -116,6 +116,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="a gate-level netlist, or an OpenROAD database, in place of the RTL")
     parser.add_argument("--rtl", nargs="+", help="RTL files in place of design.json's list")
+    parser.add_argument("--design", help="a design file whose RTL list replaces design.json's, such as the ECO's")
     parser.add_argument("--via-yosys", action="store_true",
                         help="flatten the RTL with yosys first, for constructs that iverilog cannot read")
     parser.add_argument("--case", help="a file whose modules replace the design's")
@@ -124,6 +125,8 @@ def main():
     folder = Path(args.build).resolve() / ("netlist" if args.netlist else "rtl")
     folder.mkdir(parents=True, exist_ok=True)
     what = f"netlist {args.netlist}" if args.netlist else "RTL flattened by yosys" if args.via_yosys else "RTL"
+    if args.design and not args.netlist:
+        what += f" of {args.design}"
 
     # compile
     try:

@@ -105,10 +105,16 @@ def macro_model(name, folder):
     return target
 
 
-def rtl_sources(root):
-    """The RTL files in design.json's order, else every file under rtl/."""
+def rtl_sources(root, design=None):
+    """The RTL files in the order of a design file, by default design.json, else every file under rtl/.
+    The design file's paths are relative to root."""
     root = Path(root)
-    design = root / "design.json"
+    if design is not None:
+        design = Path(design)
+        if not design.is_file():
+            raise FileNotFoundError(f"design file {design} is missing")
+    else:
+        design = root / "design.json"
     if design.is_file():
         files = [root / name for name in json.loads(design.read_text())["files"]]
     else:
