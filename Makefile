@@ -5,12 +5,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CONFIG := signoff/mahogany_tgp.toml
+ECO_CONFIG := signoff/mahogany_tgp_eco.toml
 
-.PHONY: all ci function signoff clean picture
+.PHONY: all ci function eco-function eco-check-bist-leg signoff eco-project-checks check-frozen check-frozen-bad clean picture
 
-# Hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC), the check of the
-# LEF's supply pins, and the timing reports of both modes at every corner
-all: flow-views check-lef-pins flow-reports
+# Release 1.2's hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) from
+# the ECO'd database, the checks of its LEF, and the timing reports and
+# tables of both modes at every corner
+all: eco-views eco-gds eco-check-lef-pins eco-lef-compare eco-reports eco-timing eco-liberty-derate
 
 include flow/flow.mk
 include flow/backend.mk
@@ -18,23 +20,70 @@ include scripts/checks.mk
 include model/model.mk
 include formal/model.mk
 include scripts/ir_offsets.mk
+include eco/rtl.mk
+include eco/eco.mk
+include eco/views.mk
+include eco/ir.mk
 
 # RTL, bench and mutants, then the flow through global placement
 ci: model-test function formal-mutants formal-mutants-bad ci-flow check-floorplan-bad check-xprop check-bist-fault \
-	check-lef-pins-bad
+	check-lef-pins-bad eco-function eco-check-bist-leg eco-check-bist-leg-old eco-check-bist-leg-bad eco-lef-compare-bad
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-# The whole sign-off from a clean checkout: every stage to GDS and the
-# hand-off views, then the command and the project's own checks. The checks
+# The patched RTL's bench
+eco-function: $(ECO_BUILD)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out build/signoff/eco_function -j $(SIGNOFF_JOBS)
+
+# The faults on the select's BIST leg alone, in the patched wrappers
+eco-check-bist-leg: $(ECO_BUILD)/design.json
+	$(PYTHON) scripts/check_bist_fault.py --jobs $(BIST_JOBS) $(RTL_SIM_FLAGS) --design $(ECO_BUILD)/design.json \
+	  --cases tests/cases/check_bist_fault_leg_cases.txt --build build/checks/eco_bist_leg
+
+# The whole sign-off from a clean checkout: release 1.1's frozen design to
+# GDS, checked against flow run 14, then the ECO, its views, the command on
+# the ECO'd database and the project's own checks side by side. The checks
 # run even when the command fails, and the target fails when either does.
-signoff: flow-gds flow-views
+signoff: check-frozen eco-synth eco-gds eco-views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory checks BIST_JOBS=8 || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) > build/signoff_eco.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory eco-project-checks BIST_JOBS=4 || status=1; \
+	wait $$signoff_pid || status=1; \
+	tail -n 5 build/signoff_eco.log; \
+	$(MAKE) --no-print-directory check-ir-scaled SIGNOFF_REPORT=build/signoff/mahogany_tgp_eco/report.json || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: sign-off command and project checks passed"
+
+# Project checks on the ECO'd database and the patched RTL, but for the drop
+# at the sign-off offset, which reads the command's report
+eco-project-checks:
+	@failed=""; \
+	for target in "check-scan SCAN_V=$(ECO_BUILD)/final.odb" "check-slvt FINAL_ODB=$(ECO_BUILD)/final.odb" \
+	    "check-floorplan-final FINAL_ODB=$(ECO_BUILD)/final.odb" eco-check-lef-pins eco-lef-compare eco-checks \
+	    eco-ir-offsets eco-reports eco-timing eco-liberty-derate check-frozen-bad; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-project-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "eco-project-checks: PASS"
+
+# Every M9 strap of the ECO's LEF is a supply pin, open from above
+eco-check-lef-pins: $(ECO_VIEWS)/mahogany_tgp.lef
+	$(PYTHON) scripts/check_lef_pins.py $<
+
+# The rebuilt frozen design equals flow run 14, release 1.1's final database:
+# instances and places, connections, and every wire opcode by opcode
+check-frozen: $(FLOW_BUILD)/final.gds
+	openroad -python -no_init -exit scripts/db_digest.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.digest \
+	  --against runs/frozen/flow_run_14.digest
+
+# The digest must tell flow run 14 with one cell moved by a site from flow run 14
+check-frozen-bad: $(FLOW_BUILD)/final.odb
+	@mkdir -p build/checks
+	PATCH_ODB=$(FLOW_BUILD)/final.odb OUT_ODB=build/checks/frozen_moved.odb openroad -python -no_init -exit \
+	  tests/cases/move_one_cell.py
+	@$(call expect_failure,openroad -python -no_init -exit scripts/db_digest.py build/checks/frozen_moved.odb \
+	  build/checks/frozen_moved.digest --against runs/frozen/flow_run_14.digest,1)
 
 clean:
 	rm -rf build/*

@@ -54,7 +54,7 @@ LIMIT_PCT = 3.0
 BULKY = ("final.odb", "signoff/layout/final.odb", "signoff/layout/final.v", "signoff/layout/final.pg.v",
          "signoff/parasitics/TT.spef", "signoff/activity", "signoff/placement/survey.tsv")
 
-GROUPS = ("sign-off", "two rows", "hot spot", "feed model", "sweep", "refinement")
+GROUPS = ("sign-off", "two rows", "hot spot", "feed model", "sweep", "refinement", "worst in table", "listed")
 
 lock = threading.Lock()
 
@@ -147,6 +147,10 @@ class Study:
         self.width = self.height = None
         self.pool = ThreadPoolExecutor(max_workers=args.jobs)
         self.source = {"database": sha256(self.final), "bump_pins": sha256(ROOT / BUMP_SCRIPT)}
+        # Stamp only a configuration other than the release's, so that
+        # finished runs under the release's are still reused
+        if args.config != CONFIG:
+            self.source["config"] = sha256(ROOT / args.config)
 
     # Queue an offset unless one within half a micron is queued already
     def add(self, offset):
@@ -197,7 +201,7 @@ class Study:
 
         # Judge the copy with the sign-off command's own ir check
         say(f"{offset.name}: running the ir check")
-        command = [self.args.signoff, "run", CONFIG, "--only", "ir", "-D", f"final={folder / 'final'}",
+        command = [self.args.signoff, "run", self.args.config, "--only", "ir", "-D", f"final={folder / 'final'}",
                    "--out", str(folder / "signoff"), "-j", str(self.args.signoff_jobs)]
         with open(folder / "signoff.log", "w") as log:
             code = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
@@ -379,7 +383,7 @@ class Study:
                 writer.writerow(row + [result["status"].upper(), result["run"]])
 
         lines = [f".. {title}", "", ".. rubric:: Static drop over the bump offsets", "",
-                 f"Each row is one sign-off ir check (``signoff run {CONFIG} --only ir``) on a copy of the final "
+                 f"Each row is one sign-off ir check (``signoff run {self.args.config} --only ir``) on a copy of the final "
                  "database whose M9 supply pins lie under the bump squares of that offset. The offset is the centre "
                  "of a VDD bump in the block's own frame. An MY instance at the stated chip offset sees the same "
                  "bumps. The figures at 1.25 times the power come from ``scripts/check_ir_scaled.py`` on the same "
@@ -416,6 +420,50 @@ class Study:
                       f"to {1e3 * without_pins[3]:.2f} mV at ``{ir_map.plain(without_pins[0])}`` "
                       f"({without_pins[1]:.3f}, {without_pins[2]:.3f})."]
         (out / "table.rst").write_text("\n".join(lines) + "\n")
+
+
+def table_worst(path):
+    """Worst offset of each rail in an earlier table.csv: {rail: (x, y, pct)}.
+
+    Offsets that tie on a rail are told apart by the other rail's drop."""
+    with open(path, newline="") as file:
+        rows = list(csv.DictReader(line for line in file if not line.startswith("#")))
+    judged = []
+    for row in rows:
+        if (row.get("bump_without_pins") or "").strip():
+            continue
+        if (row.get("check_ir_scaled") or "").strip() not in ("PASS", "FAIL"):
+            raise RuntimeError(f"{path} has an offset that was not judged: "
+                               f"({row.get('block_x_um')}, {row.get('block_y_um')}) {row.get('check_ir_scaled')}")
+        try:
+            judged.append((float(row["block_x_um"]), float(row["block_y_um"]),
+                           {rail: float(row[f"{rail.lower()}_pct"]) for rail in RAILS}))
+        except (KeyError, TypeError, ValueError) as error:
+            raise RuntimeError(f"{path} has a row without its offset or drop figures: {error}")
+    if not judged:
+        raise RuntimeError(f"{path} holds no judged offset")
+    worst = {}
+    for rail in RAILS:
+        other = "VSS" if rail == "VDD" else "VDD"
+        x, y, figures = max(judged, key=lambda row: (row[2][rail], row[2][other]))
+        worst[rail] = (x, y, figures[rail])
+    return worst
+
+
+def listed_offsets(args):
+    """Offsets of --worst-of and --offsets, in that order."""
+    offsets = []
+    if args.worst_of:
+        for rail, (x, y, pct) in table_worst(args.worst_of).items():
+            say(f"{rail}'s worst offset in {args.worst_of}: ({x:g}, {y:g}) um at {pct:.4f} %")
+            offsets.append(Offset(x, y, "worst in table", f"{rail}'s worst offset in {args.worst_of} ({pct:.4f} %)"))
+    for text in (args.offsets or "").split():
+        try:
+            x, y = (float(value) for value in text.split(","))
+        except ValueError:
+            raise RuntimeError(f"cannot read the offset '{text}', give it as x,y in um")
+        offsets.append(Offset(x, y, "listed", "listed offset"))
+    return offsets
 
 
 def read_macros(run):
@@ -457,8 +505,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="sign-off runs side by side")
     parser.add_argument("--signoff-jobs", type=int, default=2, help="job count of each sign-off run")
     parser.add_argument("--signoff", default="signoff", help="sign-off command")
+    parser.add_argument("--config", default=CONFIG, help="sign-off configuration whose ir check judges each offset")
     parser.add_argument("--table", default="runs/ir_offsets", help="folder of table.rst and table.csv")
-    parser.add_argument("--picture", default="doc/ir_map_worst.png", help="drop map at the worst offset, or '' for none")
+    parser.add_argument("--picture", help="drop map at the worst offset, or '' for none; the whole study draws "
+                        "doc/ir_map_worst.png unless told otherwise, listed offsets draw none")
+    parser.add_argument("--offsets", help="run only these offsets, such as '87.5,2.5 75,5' (um), with no sweep")
+    parser.add_argument("--worst-of", help="run only the worst offset of each rail in this earlier table.csv")
     parser.add_argument("--refine", default=",".join(f"{step:g}" for step in REFINE_STEPS),
                         help="refinement steps in um, each around the worst so far, or '' for none")
     parser.add_argument("--refine-rounds", type=int, default=REFINE_ROUNDS,
@@ -468,9 +520,22 @@ def main():
     if not Path(args.final).exists():
         say(f"FAIL no database {args.final}")
         return 2
+    if not (ROOT / args.config).exists():
+        say(f"FAIL no sign-off configuration {args.config}")
+        return 2
+    try:
+        listed = listed_offsets(args)
+    except (OSError, RuntimeError) as error:
+        say(f"FAIL {error}")
+        return 2
+    if (args.offsets or args.worst_of) and not listed:
+        say("FAIL no offset to run")
+        return 2
     study = Study(args)
-    say(f"database {args.final} (sha256 {study.source['database'][:16]}), runs in {args.build}, "
-        f"{args.jobs} side by side at -j {args.signoff_jobs}")
+    say(f"database {args.final} (sha256 {study.source['database'][:16]}), configuration {args.config}, "
+        f"runs in {args.build}, {args.jobs} side by side at -j {args.signoff_jobs}")
+    if listed:
+        return run_listed(study, listed)
 
     # Sign-off offset, then the offsets with two rows of bumps
     base = study.add(Offset(*SIGNOFF_OFFSET, "sign-off", "sign-off offset"))
@@ -527,6 +592,31 @@ def main():
         if without_pins[3] <= with_pins[3]:
             say("FAIL the drop beside the bump did not rise without its pins, so the pins do not set the feed")
             failed = True
+    picture = "doc/ir_map_worst.png" if args.picture is None else args.picture
+    return finish(study, picture, failed)
+
+
+def run_listed(study, listed):
+    """Judge the listed offsets alone: no hot spots, feed model, sweep or refinement."""
+    for offset in listed:
+        study.add(offset)
+    study.wait()
+    study.pool.shutdown()
+    finished = [study.results[offset.name] for offset in study.offsets
+                if study.results[offset.name]["status"] != "error"]
+    if not finished:
+        for offset in study.offsets:
+            say(f"FAIL {offset.name} was not judged: {study.results[offset.name]['error']}")
+        say("FAIL")
+        return 1
+    study.width, study.height = ir_map.die_size(Path(finished[0]["run"]))
+    say(f"die {study.width:.3f} x {study.height:.3f} um")
+    return finish(study, study.args.picture or "", False)
+
+
+def finish(study, picture, failed):
+    """Write the table, draw the map if asked, and give the verdict over every offset."""
+    args = study.args
     study.write_table()
     say(f"wrote {args.table}/table.rst and table.csv")
 
@@ -538,11 +628,11 @@ def main():
         say(f"worst offset ({worst.x:.3f}, {worst.y:.3f}) um, MY chip offset ({my_x:.3f}, {my_y:.3f}): "
             + "; ".join(f"{rail} {result['rails'][rail]['pct']:.4f} %, x{SCALE:g} {result['rails'][rail]['scaled_pct']:.4f} %"
                         for rail in RAILS))
-        if args.picture:
+        if picture:
             label = f"bump offset ({worst.x:g}, {worst.y:g}) um"
             code = subprocess.run([sys.executable, str(ROOT / "scripts" / "ir_map.py"), result["run"],
                                    "--bumps", str(Path(result["folder"]) / "final.bumps"),
-                                   "--picture", args.picture, "--label", label], cwd=ROOT).returncode
+                                   "--picture", picture, "--label", label], cwd=ROOT).returncode
             if code != 0:
                 say("FAIL the drop map could not be drawn")
                 failed = True
