@@ -4,6 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --record on the command line renews runs/signoff.csv from this run, whose
+# record check is then not applicable; commit the file after such a run
+SIGNOFF_RECORD ?=
 CONFIG := signoff/mahogany_tgp.toml
 ECO_CONFIG := signoff/mahogany_tgp_eco.toml
 
@@ -47,8 +50,8 @@ eco-check-bist-leg: $(ECO_BUILD)/design.json
 # run even when the command fails, and the target fails when either does.
 signoff: check-frozen eco-synth eco-gds eco-views
 	@status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) > build/signoff_eco.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory eco-project-checks BIST_JOBS=4 || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_eco.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory eco-project-checks BIST_JOBS=6 || status=1; \
 	wait $$signoff_pid || status=1; \
 	tail -n 5 build/signoff_eco.log; \
 	$(MAKE) --no-print-directory check-ir-scaled SIGNOFF_REPORT=build/signoff/mahogany_tgp_eco/report.json || status=1; \
@@ -56,14 +59,20 @@ signoff: check-frozen eco-synth eco-gds eco-views
 	echo "signoff: sign-off command and project checks passed"
 
 # Project checks on the ECO'd database and the patched RTL, but for the drop
-# at the sign-off offset, which reads the command's report
+# at the sign-off offset, which reads the command's report. The simulations
+# run beside the OpenROAD and sign-off sessions.
+ECO_CHECK_TARGETS = "check-scan SCAN_V=$(ECO_BUILD)/final.odb" "check-slvt FINAL_ODB=$(ECO_BUILD)/final.odb" \
+	"check-floorplan-final FINAL_ODB=$(ECO_BUILD)/final.odb" eco-check-lef-pins eco-lef-compare eco-ir-offsets \
+	eco-reports eco-timing eco-liberty-derate check-frozen-bad
 eco-project-checks:
-	@failed=""; \
-	for target in "check-scan SCAN_V=$(ECO_BUILD)/final.odb" "check-slvt FINAL_ODB=$(ECO_BUILD)/final.odb" \
-	    "check-floorplan-final FINAL_ODB=$(ECO_BUILD)/final.odb" eco-check-lef-pins eco-lef-compare eco-checks \
-	    eco-ir-offsets eco-reports eco-timing eco-liberty-derate check-frozen-bad; do \
+	@mkdir -p build/checks
+	@$(MAKE) --no-print-directory eco-checks > build/checks/eco_checks.log 2>&1 & simulations=$$!; \
+	failed=""; \
+	for target in $(ECO_CHECK_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $${target%% *}"; \
 	done; \
+	wait $$simulations || failed="$$failed eco-checks"; \
+	tail -n 3 build/checks/eco_checks.log; \
 	if [ -n "$$failed" ]; then echo "eco-project-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-project-checks: PASS"
 
