@@ -97,7 +97,11 @@ check-frozen-bad: $(FLOW_BUILD)/final.odb
 clean:
 	rm -rf build/*
 
-# README picture of the final layout: macros, placed cells and the M9 straps
-picture: build/flow/final.odb
+# README picture of a final layout: macros, placed cells (the release 1.2
+# ECO's own in magenta) and the M9 straps. PICTURE_ODB=build/eco/final.odb
+# PICTURE_PNG=doc/layout_eco.png draws the ECO'd database.
+PICTURE_ODB ?= build/flow/final.odb
+PICTURE_PNG ?= doc/layout.png
+picture: $(PICTURE_ODB)
 	PICTURE_ODB=$< PICTURE_DUMP=build/layout_picture.txt openroad -threads 2 -no_init -exit scripts/layout_picture.tcl
-	$(PYTHON) scripts/layout_picture.py build/layout_picture.txt doc/layout.png
+	$(PYTHON) scripts/layout_picture.py build/layout_picture.txt $(PICTURE_PNG)

@@ -2,7 +2,6 @@
 
 ECO_BUILD ?= build/eco
 ECO_START = $(FLOW_BUILD)/final.odb
-ECO_ROUNDS ?= 3
 
 .PHONY: eco-edit eco-route eco-final eco-gds
 
@@ -24,9 +23,12 @@ $(ECO_BUILD)/edit_plan.json: $(ECO_BUILD)/edit.hash
 	@grep '^eco edit:' $(ECO_BUILD)/edit.log
 
 # Edit, place the new cells, route, then extract and time the result as the
-# release 1.1 ECO does. Below the setup goal, threshold swaps repair the
-# routed result in place. A miss of zero or an electrical violation starts
-# that ECO's own repair rounds.
+# release 1.1 ECO does. Below the setup goal, or on any miss of the check,
+# eco/repair.tcl repairs the routed result by sizing (in place for the
+# start's cells), delay buffers for hold and larger drivers for slew, and the
+# check step judges the result again. Release 1.1's repair rounds are not
+# used here: they legalize resized cells of the start, which may move them,
+# and on flow run 15 a round took the worst setup from -13.1 to -16.9 ps.
 ECO_SETUP_GOAL_PS := $(shell python3 -c 'import sys, tomllib; \
   goals = tomllib.load(open(sys.argv[1], "rb"))["goal"]; \
   print(1000 * next(goal["min"] for goal in goals if goal["figure"] == "setup_slack_ns"))' signoff/mahogany_tgp_eco.toml)
@@ -35,36 +37,22 @@ eco_setup_met = awk -v goal=$(ECO_SETUP_GOAL_PS) '$$1 == "setup_wns_ps" { found 
 
 $(ECO_BUILD)/route.hash: $(ECO_BUILD)/edit_plan.json FORCE
 	@sha256sum $(ECO_START) $(ECO_BUILD)/edit_plan.json eco/route.tcl eco/repair.tcl flow/setup.tcl flow/report.tcl \
-	  flow/eco.tcl flow/eco_ports.tcl constraints/func.sdc signoff/mahogany_tgp_eco.toml > $@.new
+	  flow/eco.tcl constraints/func.sdc signoff/mahogany_tgp_eco.toml > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of the route changed"; fi
 
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/route.hash
-	rm -f $@ $(ECO_BUILD)/7_eco_in.odb
+	rm -f $@ $(ECO_BUILD)/7_eco_routed.odb
 	ECO_START=$(ECO_START) ECO_PLAN=$(ECO_BUILD)/edit_plan.json FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) -log $(ECO_BUILD)/route.log eco/route.tcl || { rm -f $@; exit 1; }
-	if ECO_STEP=check FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_check_0.log flow/eco.tcl; then \
-	  if $(eco_setup_met); then exit 0; fi; \
-	  echo "eco: setup below the goal of $(ECO_SETUP_GOAL_PS) ps, swapping thresholds"; \
-	  ECO_SETUP_GOAL_PS=$(ECO_SETUP_GOAL_PS) FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_swap.log \
-	    eco/repair.tcl || { rm -f $@; exit 1; }; \
-	  if ECO_STEP=check FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_check_swap.log flow/eco.tcl \
-	    && $(eco_setup_met); then exit 0; fi; \
-	  echo "eco: setup still below the goal"; rm -f $@; exit 1; \
-	fi; \
-	for round in $$(seq $(ECO_ROUNDS)); do \
-	  echo "eco: repair round $$round"; \
-	  mv $@ $(ECO_BUILD)/7_eco_in.odb; \
-	  ECO_STEP=extract FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_extract_$$round.log flow/eco.tcl || exit 1; \
-	  for corner in slow fast; do \
-	    ECO_CORNER=$$corner FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_ports_$${corner}_$$round.log \
-	      flow/eco_ports.tcl || exit 1; \
-	  done; \
-	  ECO_STEP=repair FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_$$round.log flow/eco.tcl \
-	    || { rm -f $@; exit 1; }; \
-	  if ECO_STEP=check FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_check_$$round.log flow/eco.tcl \
-	    && $(eco_setup_met); then exit 0; fi; \
-	done; \
-	echo "eco: timing still missed after $(ECO_ROUNDS) rounds"; rm -f $@; exit 1
+	if ECO_STEP=check FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_check_0.log flow/eco.tcl \
+	  && $(eco_setup_met); then exit 0; fi; \
+	echo "eco: the routed ECO misses the check or the setup goal of $(ECO_SETUP_GOAL_PS) ps, repairing"; \
+	mv $@ $(ECO_BUILD)/7_eco_routed.odb; \
+	ECO_REPAIR_IN=$(ECO_BUILD)/7_eco_routed.odb ECO_SETUP_GOAL_PS=$(ECO_SETUP_GOAL_PS) FLOW_BUILD=$(ECO_BUILD) \
+	  $(OPENROAD) -log $(ECO_BUILD)/7_eco_repair.log eco/repair.tcl || { rm -f $@; exit 1; }; \
+	if ECO_STEP=check FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/7_eco_check_1.log flow/eco.tcl \
+	  && $(eco_setup_met); then exit 0; fi; \
+	echo "eco: the repaired ECO still misses"; rm -f $@; exit 1
 
 # Fill and GDS with the release's own scripts
 $(ECO_BUILD)/final.hash: $(ECO_BUILD)/7_eco.odb FORCE

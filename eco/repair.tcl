@@ -1,9 +1,15 @@
-# BIST compare ECO: repair by sizing of the routed result, for the endpoints
-# that the route left below the setup goal. A resized cell keeps its origin
-# and stands only where its new outline overlaps no other cell, so no cell
-# of the start moves; the nets on a resized cell are routed again.
-# (The flow reads one threshold flavour, so there is no threshold swap to
-# make, and sizing is the only repair that moves nothing.)
+# BIST compare ECO: repair of the routed result, for what the route left
+# below the setup goal or over a limit.
+# - Setup: repair_timing sizes up. A cell of the start keeps its origin and
+#   stands only where its new outline overlaps no other cell, else it is put
+#   back and left alone; the ECO's own cells (eco_*_cell) may be legalized
+#   elsewhere. (The flow reads one threshold flavour, so there is no
+#   threshold swap to make.)
+# - Slew: the driver of a net over the limit takes the next larger drive of
+#   its cell that fits in place.
+# - Hold: delay buffers, new cells legalized with the start's cells locked.
+# The nets on every resized or added cell are routed again, and the stage
+# fails if a cell of the start moved.
 source flow/setup.tcl
 
 set db_in [expr {[info exists ::env(ECO_REPAIR_IN)] ? $::env(ECO_REPAIR_IN) : "$build_dir/7_eco.odb"}]
@@ -93,7 +99,8 @@ for {set pass 1} {$pass <= 4 && [worst_setup_ps] < $goal} {incr pass} {
     if {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
       error "eco repair: the repair moved $name"
     }
-    if {[fits_in_place $inst]} {
+    if {[fits_in_place $inst] || [string match eco_*_cell $name]} {
+      # The ECO's own cells may be legalized elsewhere; the start's must fit
       dict set kept $name [[$inst getMaster] getName]
       set box [$inst getBBox]
       dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $name]
@@ -120,13 +127,129 @@ foreach inst [$block getInsts] {
 if {[llength [dict keys $kept]] != [llength [lsort -unique [dict keys $kept]]]} {
   error "eco repair: a cell counted twice"
 }
+set rules {}
 dict for {name master} $kept {
-  puts "eco repair: resized $name [lindex [dict get $before $name] 0] -> $master (setup below the goal of $goal ps)"
+  dict set rules $name "setup below the goal of $goal ps"
 }
 
-# Route the nets on each resized cell again
-set touched {}
+# Slew: the driver of each net over the limit takes the next larger drive of
+# its cell that fits in place
+proc larger_masters {master} {
+  if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_L$} [$master getName] -> stem drive fraction]} {
+    return {}
+  }
+  set now [expr {$drive + ($fraction eq "" ? 0.0 : double("0.[string range $fraction 1 end]"))}]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_L$} $name -> other_stem other_drive other_fraction]
+          || $other_stem ne $stem} {
+        continue
+      }
+      set size [expr {$other_drive + ($other_fraction eq "" ? 0.0 : double("0.[string range $other_fraction 1 end]"))}]
+      set barred 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$size > $now && !$barred && [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] eq $pins} {
+        lappend found [list $size $other]
+      }
+    }
+  }
+  return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
+}
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco repair: read [llength $pins] slew violators, the count is [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+foreach pin [slew_violators] {
+  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+    error "eco repair: cannot read the slew violator $pin"
+  }
+  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [dict exists $rules [$driver getName]]} {
+    continue
+  }
+  set was [[$driver getMaster] getName]
+  foreach candidate [larger_masters [$driver getMaster]] {
+    $driver swapMaster $candidate
+    if {[fits_in_place $driver]} {
+      break
+    }
+    $driver swapMaster [[ord::get_db] findMaster $was]
+  }
+  if {[[$driver getMaster] getName] ne $was} {
+    set name [$driver getName]
+    dict set kept $name [[$driver getMaster] getName]
+    dict set rules $name "slew over the limit at $pin"
+    set box [$driver getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $name]
+  } else {
+    puts "eco repair: no larger drive fits at [$driver getName] for the slew at $pin"
+  }
+}
+puts "eco repair: [sta::max_slew_violation_count] slew violations left"
+
+# Hold: delay buffers where the route took hold below zero. They are new
+# cells, legalized with every other cell locked.
+set hold_before [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+if {$hold_before < 0} {
+  repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning
+}
+set resized_own [llength [lsearch -all -glob [dict keys $kept] eco_*_cell]]
+if {$hold_before < 0 || $resized_own} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![string match eco_*_cell [$inst getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set added [$inst getName] [[$inst getMaster] getName]
+    dict set rules [$inst getName] "hold [format %.2f $hold_before] ps after the route"
+  }
+}
+puts "eco repair: hold [format %.3f $hold_before] ps before, [dict size $added] delay buffers added"
 dict for {name master} $kept {
+  puts "eco repair: resized $name [lindex [dict get $before $name] 0] -> $master ([dict get $rules $name])"
+}
+dict for {name master} $added {
+  puts "eco repair: added $name $master ([dict get $rules $name])"
+}
+
+# Route the nets on each resized or added cell again
+set touched {}
+dict for {name master} [dict merge $kept $added] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -157,6 +280,9 @@ global_connect
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $before $name] || [string match eco_*_cell $name]} {
+    continue
+  }
   if {[lindex [dict get $before $name] 1] ne [$inst getLocation]
       || [lindex [dict get $before $name] 2] ne [$inst getOrient]} {
     incr moved

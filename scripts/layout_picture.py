@@ -8,6 +8,7 @@ from pathlib import Path
 
 SCALE = 3.0
 COLOURS = {
+    "eco": "#e000e0",
     "logic": "#c8c8c8",
     "clock": "#e8b100",
     "lane0": "#3a6fb0",
@@ -16,7 +17,7 @@ COLOURS = {
     "packetizer": "#c8383c",
     "control": "#8a5aa8",
 }
-ORDER = ["logic", "clock", "control", "packetizer", "lane0", "lane1", "lane2"]
+ORDER = ["logic", "clock", "control", "packetizer", "lane0", "lane1", "lane2", "eco"]
 
 
 def read_dump(path):

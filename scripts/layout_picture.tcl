@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     set group macro
+  } elseif {[string match eco_*_cell $name]} {
+    # Cells that the release 1.2 ECO added
+    set group eco
   } elseif {[regexp {^g_lane\\?\[([0-9]+)\\?\]} $name -> lane]} {
     set group lane$lane
   } elseif {[string match u_packetizer* $name] || [string match u_output_skid* $name]} {
