@@ -427,3 +427,174 @@ cases.
      - medium
      - Hot-spot offsets and the refined sweep.
      - ``make ir-offsets``
+
+Findings for release 1.2
+------------------------
+
+These came from the plan for release 1.2, which changes the memory BIST
+compare by a functional ECO on release 1.1's routed database, and from the
+runs that carried it out. E-1 to E-13 follow the points of that plan, and
+R1.2-1 to R1.2-3 are its review cases. Flow runs 15 and 16 and sign-off runs
+10 and 11 are those of the run table. Release 1.2 is not signed off: flow
+run 16 and its sign-off runs are development runs, and the clean run that
+the release needs remains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - An ECO that is not built on the released database, or whose start
+       differs from it, signs off another layout than the one released.
+     - high
+     - ``rtl/``, ``design.json`` and the flow scripts stay at release 1.1;
+       ``make check-frozen`` compares the rebuilt final database with a
+       digest of flow run 14 (instances with master, place and orientation,
+       connections, and every signal wire opcode by opcode) and fails on a
+       copy with one cell moved by a site (``make check-frozen-bad``). The
+       ECO lives in ``eco/`` with its own configuration,
+       ``signoff/mahogany_tgp_eco.toml``.
+     - ``check-frozen`` in flow run 15 (passed: 381,894 instances, 58,477
+       connections and 58,475 signal nets' wires equal); its bad input run
+       by hand on flow run 15 (failed, as it must)
+   * - E-2
+     - A compare change that alters BIST results would change what software
+       reads on good and faulty macros.
+     - medium
+     - The patch ``eco/bist_compare.patch`` compares ``rdata`` with the test
+       word in both wrappers. The specification (memory BIST and the RTL
+       changes after freeze) and the Interface document state it.
+     - Bench on the patched RTL (``make eco-function`` in CI, and sign-off
+       run 10); ``make eco-check-bist-fault``: the 13 memory fault cases give
+       the flags that release 1.1's RTL gives
+   * - E-3
+     - Two swapped bits or one inverted bit on the select's BIST leg pass
+       BIST with the old compare.
+     - medium
+     - Leg faults planted in a copy of the patched wrapper: swap, inversion
+       and a stuck bit each fail BIST with the macro's flag; planted in
+       release 1.1's wrappers, the swap and the inversion pass.
+     - ``make eco-check-bist-leg``, ``eco-check-bist-leg-old`` and
+       ``eco-check-bist-leg-bad`` in CI; ``make eco-check-bist-fault`` in
+       ``make signoff``
+   * - E-4
+     - A hand list of 960 pins misses or adds a compare input, and a
+       test-word net that flat synthesis merged or inverted is taken for
+       another.
+     - high
+     - ``eco/netlist_edit.py`` derives the edit from the final netlist: it
+       traces each fail flag's cone and each macro's write-port select, and
+       evaluates every net as a function of the five BIST registers that
+       form the test word (three-valued, over all 32 patterns). It found 960
+       compare inputs on the select side and 152 test-word functions, 63
+       carried by an existing net and 89 by none.
+     - Sign-off run 10: ``equiv`` against the resynthesized patched RTL and
+       ``rtl`` against the patched RTL passed
+   * - E-5
+     - A metal-only change was assumed possible and would leave the
+       test-word nets overloaded.
+     - medium
+     - Metal-only cannot carry the 89 functions that no net carries; trial 1
+       loaded the existing nets and missed 631 slew and 24 capacitance limits
+       and -392.7 ps of setup. The edit adds 685 cells in free sites, each
+       listed with its rule in ``runs/release_1_2_cells.tsv``; no start cell
+       moved, and no logic is left without a load.
+     - Run record "Release 1.2"; ``runs/release_1_2_cells.tsv``;
+       ``frozen`` in sign-off run 10 (687 cells added with the repair's two
+       hold buffers, 0 removed, 3 resized in place, 0 moved)
+   * - E-6
+     - An ECO done by hand cannot be repeated or reviewed.
+     - medium
+     - ``eco/route.tcl``, the check step of release 1.1 and
+       ``eco/repair.tcl`` run as a make stage from the frozen database to
+       fill and GDS. The whole-die detailed route is the baseline (37
+       minutes, 9,023 to 0 markers in five passes); a scoped route was not
+       tried for this release. The check failed after the first route, and
+       release 1.1's repair rounds made it worse; the repair of commit
+       8d19030 closed it on a copy of that route.
+     - Flow runs 15 and 16; not yet in a clean run
+   * - E-7
+     - A frozen table left N/A would not show that the layout stayed.
+     - high
+     - ``[frozen]`` keeps ports, pins, pin order, outline, placement and
+       clock tree; ``base_layers`` is not kept, since cells were added.
+     - Sign-off run 10 (development): ``frozen`` passed
+   * - E-8
+     - A setup goal taken from the removed path, or never measured, lets the
+       ECO lose slack on the remaining paths unseen.
+     - medium
+     - The worst setup with the nine fail flags set aside was +13.281 ps at
+       SS (``u_packetizer.room_q[12]``); less the 0.9 ps route noise of
+       release 1.1, the goal is 12 ps. No path from functional write data
+       reaches a fail flag after the ECO.
+     - ``eco/timing.tcl`` on flow run 15 before and flow run 16 after the
+       ECO (``runs/timing/``); sign-off run 10's goals check. The route
+       moved ``room_q[12]`` by 2.06 ps, more than the noise allowed for
+   * - E-9
+     - Views not rebuilt from the final database leave the integrator with
+       release 1.1's timing.
+     - medium
+     - ``make all`` writes GDS, LEF, Liberty per corner, netlist, SPEF and
+       SDC from the ECO'd database, and the reports of both modes at SS, TT
+       and FF. The LEF's pins equal release 1.1's by script. The Liberty
+       still carries no OCV derate.
+     - Views of flow run 16: LEF compared (293 pins equal), LEF supply pins
+       checked; not yet from a clean run
+   * - E-10
+     - A project check left on release 1.1's database would not judge the
+       ECO.
+     - medium
+     - Scan, four-state, BIST faults, SLVT share, the drop at the sign-off
+       offset and at each rail's worst offset, the floorplan and the LEF's
+       supply pins run on the ECO'd database and the patched RTL.
+     - The same checks by hand on flow run 16 and the patched RTL (all
+       passed); not yet inside a clean ``make signoff``
+   * - E-11
+     - A release assembled from pieces at several commits cannot be
+       rebuilt.
+     - high
+     - One ``make signoff`` from a fresh clone, and the ECO configuration's
+       ``--release`` on the same database. Open: the run at 73f8ff0 (flow
+       run 15) failed in the ECO stage and was stopped; no clean run of
+       8d19030 and no ``--release`` run have been made.
+     - Flow run 15; open
+   * - E-12
+     - Documents that describe release 1.1 mislead the integrator.
+     - medium
+     - Run record "Release 1.2", the specification, the Interface document,
+       the integration notes and the README.
+     - Those documents
+   * - E-13
+     - Points without a row cannot be traced.
+     - low
+     - This table. CI adds the patched bench and the leg-fault cases only.
+     - CI at 73f8ff0 (21 minutes 13 seconds) and at 8d19030 (15 minutes
+       4 seconds), both passed
+   * - R1.2-1
+     - An ECO that edits ``rtl/`` or the frozen scripts breaks the rebuild
+       of the frozen database.
+     - high
+     - The patch is applied to a copy under ``build/eco``, and the rebuild
+       is compared with flow run 14.
+     - ``check-frozen`` in flow run 15 (passed)
+   * - R1.2-2
+     - The old compare misses swapped or inverted bits on the BIST leg,
+       which the faulty-macro models cannot plant.
+     - medium
+     - Leg faults planted in copies of the wrappers.
+     - ``make eco-check-bist-leg`` and ``eco-check-bist-leg-old``
+   * - R1.2-3
+     - 960 compare inputs, test-word nets shared die-wide, and a timing bar
+       taken from the removed path.
+     - medium
+     - Traced edit with buffered test-word trees, the goal from the
+       remaining paths less the route noise, and sizing for any endpoint that
+       the route moves below it.
+     - Before-and-after tables of the run record; ``frozen`` figures of
+       sign-off run 10. The route moved a remaining path by 2.06 ps, over
+       the 0.9 ps allowed for, and the repair by sizing restored it

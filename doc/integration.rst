@@ -18,6 +18,31 @@ behind the clock and port figures were written from that database by
 are measured by the scripts named with them, so you can measure a later
 database the same way.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the memory BIST compare inside the SRAM wrappers by a
+functional ECO on this release's routed database (Specification, memory
+BIST; run record "Release 1.2"). It is not signed off yet, and the views
+below remain those of release 1.1. For the integrator it is meant to change
+this:
+
+* Pins and outline: none. The ECO's configuration keeps ports, pins, pin
+  order, outline, placement and clock tree of release 1.1 (its ``[frozen]``
+  table), and ``make eco-lef-compare`` compares every pin of the ECO's LEF
+  with release 1.1's, in direction, use and shapes.
+* Views: ``make all`` writes them from the ECO'd database into
+  ``build/eco/views/``, with the timing reports of both modes at SS, TT and
+  FF in ``build/eco/reports/``. The ECO adds cells only for the compare
+  inputs and the test-word nets, but its route lays every net of the block
+  again and its repair resizes a few cells and adds hold buffers, so the
+  port arcs keep their paths and may move by a few picoseconds; take their
+  figures from the views of the signed-off database.
+* Memory BIST: the software sequence, the cycle count and the result on a
+  good or faulty macro are unchanged. A fault on the BIST input of a
+  wrapper's write-port select (two swapped bits, an inverted bit) is now
+  reported as a failure of that macro.
+
 Views
 -----
 

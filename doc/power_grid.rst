@@ -636,3 +636,12 @@ against the 3 % limit. The drop map below is that of the worst offset,
 .. figure:: ir_map_worst.png
 
    Static drop at the supply pins at the worst offset, at the workload's power.
+
+The release 1.2 ECO leaves the grid and the macros as released and adds 687
+cells (Run record "Release 1.2"). ``make eco-ir-offsets`` judges its final
+database at the worst offset of each rail from the table above; on the
+development database of flow run 16 both passed, VDD at (75, 5) um with
+2.53 % and VSS at (87.5, 2.5) um with 2.56 % at 1.25 times, against 2.54 %
+and 2.57 % for release 1.1. Release 1.2 is not signed off.
+
+.. include:: ../runs/ir_offsets_eco/table.rst

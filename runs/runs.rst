@@ -162,6 +162,29 @@ estimate.
      - 0
      - 19,417
      - Release 1.1: any bump offset, the ECO against sign-off, and one clean run
+   * - 15
+     - 73f8ff0
+     - one ``make signoff`` from a fresh clone: release 1.1 rebuilt (equal to
+       run 14), the release 1.2 ECO routed and checked, release 1.1's repair
+       round 1; stopped in round 2
+     - -16.9 (ECO check after round 1)
+     - 0
+     - +5.4 (ECO check after round 1)
+     - 0
+     - 0
+     - 19,505
+     - Release 1.2: the BIST compare by a functional ECO on the released layout
+   * - 16
+     - 8d19030 (repair script)
+     - ``eco/repair.tcl`` on a copy of run 15's routed ECO, then its check
+       step, fill, GDS and views
+     - +15.7 (ECO check)
+     - 0
+     - +4.7 (ECO check)
+     - 0
+     - 0
+     - 19,505
+     - Release 1.2: the BIST compare by a functional ECO on the released layout
 
 Sign-off runs
 -------------
@@ -273,3 +296,23 @@ corners.
      - 1.45
      - 0
      - Release 1.1: any bump offset, the ECO against sign-off, and one clean run
+   * - 10
+     - 16
+     - 8d19030, ECO configuration, development build
+     - SIGNOFF FAIL, 29 passed
+     - record (no row of the ECO's configuration yet)
+     - +15.7
+     - +4.7
+     - 1.44
+     - 0
+     - Release 1.2: the BIST compare by a functional ECO on the released layout
+   * - 11
+     - 16
+     - 8d19030, ECO configuration, with ``--record``
+     - SIGNOFF PASS, 29 passed
+     - none (record not applicable while recording)
+     - +15.7
+     - +4.7
+     - 1.44
+     - 0
+     - Release 1.2: the BIST compare by a functional ECO on the released layout

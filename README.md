@@ -38,10 +38,49 @@ at every offset judged (Power grid document, "The drop over the bump
 offsets"). The integration notes size the channels between instances from
 their pins. The RTL is that of release 1.0.
 
+Release 1.2 changes the memory BIST compare: each SRAM wrapper compares the
+read data with its own test word, taken ahead of the select onto the macro's
+write port, instead of the word on the write port. That removes the path
+from the functional write data into the BIST fail flags, which held release
+1.1's worst setup, and lets BIST see two swapped bits or an inverted bit on
+the select's BIST leg. The change is made as a functional ECO on release
+1.1's routed database: `rtl/`, `design.json` and the flow stay as released,
+`make` rebuilds release 1.1's database and compares it with flow run 14
+(`make check-frozen`), the RTL change is the patch `eco/bist_compare.patch`
+that make applies to a copy under `build/eco/`, and the ECO stage in `eco/`
+derives the netlist edit from the final netlist, adds its cells in free
+sites, routes, checks and repairs. Its sign-off configuration is
+`signoff/mahogany_tgp_eco.toml`. A layout signed off with it implements
+`rtl/` plus `eco/bist_compare.patch`.
+
+**Release 1.2 is not signed off.** The one `make signoff` from a fresh clone of
+commit 73f8ff0 (flow run 15) rebuilt release 1.1's database exactly
+(`check-frozen` passed) and routed the ECO with 0 markers, but its check
+step failed: -13.06 ps of setup at lane 0's `cdf_odd` fail flag behind a
+root buffer of the new test-word trees, `u_packetizer.room_q[12]` moved by
+the whole-die route from +13.28 to +11.22 ps (below the ECO's 12 ps goal),
+two data-pin slews over 320 ps and -0.13 ps of hold. Release 1.1's repair
+rounds, that commit's fallback, made setup worse (-16.9 ps), and the run was
+stopped in round 2 with no sign-off. The repair of commit 8d19030 (sizing,
+in place for the start's cells, and two hold buffers) was then run on a copy
+of that routed ECO (flow run 16): its check read +15.7 ps of setup and
++4.7 ps of hold, and sign-off run 10 of the ECO configuration passed 29
+checks, `frozen` among them (687 cells added, 0 removed, 3 resized, 0
+moved), and failed only `record`, for want of a recorded row; sign-off run 11, the same
+with `--record`, gave SIGNOFF PASS with 29 checks passed and wrote the ECO
+configuration's figures to `runs/signoff.csv`.
+These are development runs, not the clean run that a release needs: a fresh
+`make signoff` at the commit that carries these documents and the recorded
+figures, and the `--release` run on its database, remain.
+The run record "Release 1.2" gives the figures, and `doc/layout_eco.png`
+shows flow run 16 with the ECO's cells in magenta.
+
 The RTL was frozen at commit 8a824e0 with a die of 220.158 x 149.040 um
-(32,812 um2) and a core of 215.838 x 144.720 um (31,236 um2). One RTL change
-followed, with its reason from a review: memory BIST runs over eight data
-backgrounds (commits b18bb8a and 5d41e74). Every figure below comes from
+(32,812 um2) and a core of 215.838 x 144.720 um (31,236 um2). Two RTL changes
+followed, each with its reason: memory BIST runs over eight data backgrounds
+(commits b18bb8a and 5d41e74, from a review), and release 1.2's BIST
+compare on the test word (from sign-off run 8's worst path), which is
+carried as a patch in `eco/` while `rtl/` stays as released. Every figure below comes from
 sign-off run 8 on flow run 14 unless another run is named. Every SRAM timing,
 power and IR figure rests on the typical-only SRAM views and the stated SRAM
 powers, and is an estimate.
@@ -85,20 +124,32 @@ the equivalence proofs of the mutants that the bench cannot catch and their
 bad inputs, the flow through global placement with its checks and
 `signoff run --early` on the placed database, the floorplan check on a bad
 input, the bad inputs of the LEF pin check, and the four-state and
-BIST-fault simulations on the RTL. It took 18 minutes 46 seconds on a clean
-clone of commit fb6d88a, with other runs on the machine. Later commits change
-the ECO stage and documents, which CI does not run.
+BIST-fault simulations on the RTL. For release 1.2 it adds the patched RTL's
+bench (`make eco-function`), the faults on the select's BIST leg in the
+patched wrappers and in release 1.1's (`eco-check-bist-leg`,
+`eco-check-bist-leg-old`, and `eco-check-bist-leg-bad`, which must fail),
+and the bad inputs of the LEF comparison; it runs no layout of the ECO. It
+took 21 minutes 13 seconds on a clean clone of commit 73f8ff0, beside a
+`make signoff` run on the same machine, and 15 minutes 4 seconds on a clean
+clone of commit 8d19030, beside development runs; both passed. Later commits
+change documents and recorded figures only.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The CI checks above |
-| `make signoff` | Every stage from synthesis to GDS, ECO included, and the hand-off views, then the whole sign-off and the project's own checks, which run even when the sign-off command fails |
-| `make all` | The hand-off views in `build/flow/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the timing reports of both modes at SS, TT and FF in `build/flow/reports/` |
-| `make checks` | The project's own checks on the final database: scan shift through every chain, four-state runs on RTL and netlist, BIST fault cases on RTL and netlist, SLVT share, IR drop at 1.25 times, floorplan and scan targets, the LEF's supply pins |
-| `make ir-offsets` | The sign-off `ir` check at every bump offset of the study on copies of the final database (`IR_FINAL`), with the table in `runs/ir_offsets/` and `doc/ir_map_worst.png` |
+| `make signoff` | Release 1.1's frozen design from synthesis to GDS and its comparison with flow run 14 (`check-frozen`), the release 1.2 ECO on it to GDS, the hand-off views, then the ECO configuration's whole sign-off and the project's own checks, which run even when the sign-off command fails. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` from the run |
+| `make all` | The hand-off views of the ECO'd database in `build/eco/views/` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode), the LEF checks, the timing reports of both modes at SS, TT and FF in `build/eco/reports/`, the timing tables in `build/eco/timing/` and the derated Liberty comparison in `build/eco/views_derated/` |
+| `make eco-rtl`, `make eco-synth` | The patched RTL copy in `build/eco/rtl/` with its `design.json`, and its synthesis with the frozen synthesis script |
+| `make eco-gds` | The ECO from release 1.1's final database: the derived edit (`build/eco/edit_plan.json`), routing, check, repair, fill and GDS |
+| `make eco-checks` | Four-state runs and BIST fault cases (with the BIST-leg faults) on the patched RTL and the ECO's final netlist, and the leg faults in release 1.1's wrappers |
+| `make eco-project-checks` | Every project check on the ECO'd database, as `make signoff` runs them |
+| `make eco-ir-offsets` | The sign-off `ir` check at the worst bump offset of each rail of release 1.1's offset table, on copies of the ECO's final database, into `runs/ir_offsets_eco/` |
+| `make check-frozen` | The rebuilt frozen database against the digest of flow run 14 (`runs/frozen/flow_run_14.digest`) |
+| `make checks` | Release 1.1's project checks on its final database |
+| `make ir-offsets` | The sign-off `ir` check at every bump offset of the study on copies of release 1.1's final database (`IR_FINAL`), with the table in `runs/ir_offsets/` and `doc/ir_map_worst.png` |
 | `make formal-mutants` | Equivalence proofs of the two mutants that no test can catch |
 | `make model` | The Murphi models of the retry protocol, tile grouping and lane pipeline (outside CI) |
-| `make picture` | `doc/layout.png` from the final database |
+| `make picture` | `doc/layout.png` from release 1.1's final database; `PICTURE_ODB=build/eco/final.odb PICTURE_PNG=doc/layout_eco.png` draws the ECO'd one |
 
 `build/` holds every product and is never committed. Point it at a cache folder
 (`ln -s /var/cache/NAME build`) before the first run if you like. Every stage
@@ -138,12 +189,19 @@ The project needs these installed tools:
 Nothing stands in `signoff/pending`. These are known weaknesses and checks
 that were not done:
 
-- The SRAM wrappers compare the read data with the word on the macro's write
-  port. That gives the functional write data a timed path into the BIST fail
-  flags, which cost -12.0 ps of setup at SS in sign-off run 3 and holds the
-  worst setup path now (+5.7 ps, after the ECO's setup repair to a 20 ps
-  margin). Comparing with an expected word built at the read pins removes the
-  path, and needs the flow again from synthesis.
+- Release 1.2 is not signed off (above). In release 1.1, the signed-off
+  layout, the SRAM wrappers compare the read data with the word on the
+  macro's write port, so the functional write data reach the BIST fail flags
+  and hold the worst setup path (+5.7 ps). Release 1.2's patch removes the
+  path; in flow run 16 no lane register reaches a flag.
+- The release 1.2 ECO routes every net again, as release 1.1's ECO did. That
+  moved `room_q[12]` by -2.06 ps, more than the 0.9 ps of route noise that
+  its 12 ps goal allows for, and two data-pin slews over the limit. A route
+  of the changed nets alone was not tried for it.
+- The release 1.2 edit gives every test-word root a BUFx6f whatever its
+  load; one drove 39.7 fF across the die and needed the repair.
+- The leg faults of release 1.2 cannot be planted in a netlist, so the final
+  netlist's BIST check runs the 13 memory faults only.
 - The wire length rose by 23 % with the BIST change (527,602 um against
   428,923 um in flow run 11), already at global routing. A trial that
   compared the read data with the BIST's test word did not lower it, and the
