@@ -461,7 +461,7 @@ the release needs remains.
        ``signoff/mahogany_tgp_eco.toml``.
      - ``check-frozen`` in flow run 15 (passed: 381,894 instances, 58,477
        connections and 58,475 signal nets' wires equal); its bad input run
-       by hand on flow run 15 (failed, as it must)
+       outside make on flow run 15 (failed, as it must)
    * - E-2
      - A compare change that alters BIST results would change what software
        reads on good and faulty macros.
@@ -552,7 +552,7 @@ the release needs remains.
      - Scan, four-state, BIST faults, SLVT share, the drop at the sign-off
        offset and at each rail's worst offset, the floorplan and the LEF's
        supply pins run on the ECO'd database and the patched RTL.
-     - The same checks by hand on flow run 16 and the patched RTL (all
+     - The same checks outside make on flow run 16 and the patched RTL (all
        passed); not yet inside a clean ``make signoff``
    * - E-11
      - A release assembled from pieces at several commits cannot be

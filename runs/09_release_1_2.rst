@@ -1,5 +1,5 @@
 Release 1.2: the BIST compare by a functional ECO on the released layout
-=======================================================================
+========================================================================
 
 Release 1.1 signed off with +5.7 ps of setup at SS (sign-off run 8), on a path
 from lane 0's ``s4_valid`` through the write-data select of a CDF bank wrapper
@@ -455,7 +455,7 @@ clock-to-output at SS than the view states.
 The project checks
 ------------------
 
-On flow run 16's final database and the patched RTL, run by hand in a
+On flow run 16's final database and the patched RTL, run outside make in a
 development build with the tree of commit 8d19030:
 
 .. list-table::
@@ -490,7 +490,7 @@ development build with the tree of commit 8d19030:
 The bad input of ``check-frozen``, flow run 15's final database with cell
 ``_50248_`` moved by one site (``tests/cases/move_one_cell.py``), gave
 "db-digest: instances differs" and "FAIL: the database is not the
-reference" with exit status 1, run by hand with the commands of ``make
+reference" with exit status 1, run outside make with the commands of ``make
 check-frozen-bad``.
 
 The clean run
