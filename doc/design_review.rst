@@ -573,8 +573,8 @@ the release needs remains.
      - Points without a row cannot be traced.
      - low
      - This table. CI adds the patched bench and the leg-fault cases only.
-     - CI at 73f8ff0 (21 minutes 13 seconds) and at 8d19030 (15 minutes
-       4 seconds), both passed
+     - CI at 73f8ff0 (21 minutes 13 seconds), 8d19030 (15 minutes 4
+       seconds) and 8153a38 (14 minutes 25 seconds), all passed
    * - R1.2-1
      - An ECO that edits ``rtl/`` or the frozen scripts breaks the rebuild
        of the frozen database.

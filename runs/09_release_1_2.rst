@@ -609,6 +609,8 @@ What failed or was not checked
 * Flow run 16's repair session wrote its database and then stopped with a
   Tcl error ("invalid command name"), because its script file was edited
   while it ran; the check step read that database and passed. The committed
-  script ran to its end, exit status 0, on a small routed test design, but
-  has not run to its end on this design.
+  script (commit 8d19030) was then run again on the same input: it ended
+  with exit status 0, the same changes and markers (1,162, 172, 159, 0), and
+  a database whose digest (``scripts/db_digest.py``: instances, places,
+  connections and wires) equals flow run 16's.
 * Trial 1's logs were lost when its machine was replaced.

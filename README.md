@@ -131,8 +131,8 @@ patched wrappers and in release 1.1's (`eco-check-bist-leg`,
 and the bad inputs of the LEF comparison; it runs no layout of the ECO. It
 took 21 minutes 13 seconds on a clean clone of commit 73f8ff0, beside a
 `make signoff` run on the same machine, and 15 minutes 4 seconds on a clean
-clone of commit 8d19030, beside development runs; both passed. Later commits
-change documents and recorded figures only.
+clone of commit 8d19030 and 14 minutes 25 seconds on one of 8153a38, beside
+development runs; all passed. Later commits change documents only.
 
 | Command | What it does |
 |---|---|
