@@ -37,7 +37,58 @@ set words [dict get $plan words]
 # Slew and capacitance violations on the estimated wires
 puts "unbuffered: slew_violations [sta::max_slew_violation_count]"
 puts "unbuffered: capacitance_violations [sta::max_capacitance_violation_count]"
+set checks $build_dir/unbuffered_checks.txt
+sta::redirect_file_begin $checks
 report_check_types -max_slew -max_capacitance -violators -digits 1
+sta::redirect_file_end
+set file [open $checks]
+set text [read $file]
+close $file
+puts $text
+
+# Sort the listed pins by the net they sit on: a test-word net or another
+set block [ord::get_db_block]
+set on_word [dict create]
+foreach word $words {
+  dict set on_word $word 1
+}
+set section ""
+foreach line [split $text \n] {
+  if {$line in {"max slew" "max capacitance"}} {
+    set section [lindex $line 1]
+    dict set sorted $section {word 0 other 0 nets {}}
+    continue
+  }
+  if {$section eq "" || ![string match *VIOLATED* $line]} {
+    continue
+  }
+  set path [split [string map {\\ {}} [lindex $line 0]] /]
+  set inst [$block findInst [join [lrange $path 0 end-1] /]]
+  if {$inst eq "NULL"} {
+    puts "unbuffered: cannot find the cell of [lindex $line 0]"
+    exit 1
+  }
+  set net [[$inst findITerm [lindex $path end]] getNet]
+  if {[dict exists $on_word [$net getName]]} {
+    dict with sorted $section {incr word}
+  } else {
+    dict with sorted $section {incr other; lappend nets [$net getName]}
+  }
+}
+foreach section {slew capacitance} {
+  set count [expr {$section eq "slew" ? [sta::max_slew_violation_count] : [sta::max_capacitance_violation_count]}]
+  if {![info exists sorted] || ![dict exists $sorted $section]} {
+    if {$count} {
+      puts "unbuffered: $count $section violations, but the check report has no $section section"
+      exit 1
+    }
+    dict set sorted $section {word 0 other 0 nets {}}
+  }
+  dict with sorted $section {
+    set others [expr {$other ? " ([join [lsort -unique $nets] {, }])" : ""}]
+    puts "unbuffered: listed $section violations $word on test-word nets, $other on others$others"
+  }
+}
 
 # Worst setup at the slow corner, overall and at the fail flags
 set slow [sta::find_scene slow]
