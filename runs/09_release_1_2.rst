@@ -158,6 +158,67 @@ now ran to compare inputs in every wrapper that reads its function, across
 the die. Trial 1's logs were lost when its machine was replaced; the figures
 are those its check step and route printed.
 
+Trial 1 reproduced on estimated parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/unbuffered.sh``, which ``make signoff`` does not run, rebuilds trial 1
+from the ECO's own derived edit: ``eco/unbuffered_plan.py`` removes the
+edit plan's 596 buffers (14 feed, 152 root and 430 lane buffers; the edit log
+counts the 582 root and lane buffers apart from the 14 feed buffers) and puts
+each gate's inputs and each moved compare input on the net that its buffers
+repeated, and ``eco/unbuffered.tcl`` runs ``eco/route.tcl`` on that plan up
+to the incremental global route (``ECO_GROUTE_ONLY``), so the 89 gates are
+placed at the centre of their drivers and legalized with every start cell
+locked, as the ECO places its cells. It then times the result on the global
+route's estimated parasitics and stops: no detailed route, no extraction.
+These figures are therefore estimates against trial 1's routed ones, made
+with the same counters (the check step's slew and capacitance counts and
+worst setup at SS). Flow run 18 ran it at commit 64a422a, at four threads
+beside the clean run, on flow run 17's rebuilt start and its edit plan
+(byte for byte the plan of flow run 15), in 31 seconds, and
+gave (``runs/timing/release_1_2_unbuffered.txt``, written by the script):
+
+.. list-table:: Trial 1 on estimated parasitics, and the buffered edit on the same estimate
+   :header-rows: 1
+
+   * - Figure
+     - Trial 1, global route estimate
+     - Trial 1, routed (lost logs)
+     - Buffered edit, global route estimate
+   * - Setup at SS, worst (a fail flag)
+     - -317.45 ps (lane 1 ``cdf_odd``)
+     - -392.7 ps
+     - +161.3 ps
+   * - Slew violations
+     - 998
+     - 631
+     - 0
+   * - Capacitance violations
+     - 22
+     - 24
+     - 0
+   * - Longest test-word net
+     - 535.8 um (``eco_word_36``, 9 loads)
+     - not recorded
+     - --
+
+The five worst setup endpoints are fail flags in all three lanes, at
+-214.15 to -317.45 ps (the report lists five endpoints a group). The 152 test-word nets carry the 965 moved compare
+inputs (9 to 11 loads on the longest ten) to the wrappers of all three lanes:
+the ten longest run 513.6 to 535.8 um on the global route, more than twice
+the die's width of 220 um. The worst slews, about 690 to 703 ps against the
+320 ps limit, are at moved compare inputs on those nets: 970 of the 998
+pins over the slew limit lie on test-word nets, and the other 28 are the
+inputs of new gates on ``_21041_``, the net that the feed buffer
+``eco_feed_2`` would carry. All 22 capacitance violations are drivers of
+test-word nets (``_60656_`` drives 101.5 fF against 92.2 fF). The
+estimate repeats trial 1's failure and shows its cause: it is 75 ps better in setup than the routed trial
+and counts more slew violations, and on the buffered edit the same estimate
+read +161.3 ps (``eco_groute`` of flow runs 15 and 17) where the routed
+check read -13.06 ps, so the estimate is no stand-in for the routed figures; it shows only that the unbuffered
+edit misses by hundreds of picoseconds and hundreds of pins where the
+buffered one has no slew or capacitance violation.
+
 The edit
 --------
 
