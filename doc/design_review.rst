@@ -434,10 +434,11 @@ Findings for release 1.2
 These came from the plan for release 1.2, which changes the memory BIST
 compare by a functional ECO on release 1.1's routed database, and from the
 runs that carried it out. E-1 to E-13 follow the points of that plan, and
-R1.2-1 to R1.2-3 are its review cases. Flow runs 15 and 16 and sign-off runs
-10 and 11 are those of the run table. Release 1.2 is not signed off: flow
-run 16 and its sign-off runs are development runs, and the clean run that
-the release needs remains.
+R1.2-1 to R1.2-3 are its review cases, and E-14 and E-15 came from the
+plan for the release run. Flow runs 15 to 18 and sign-off runs 10 to 13
+are those of the run table. Release 1.2 is signed off by flow run 17 (one
+``make signoff`` from a fresh clone of commit f6c9be0) with sign-off runs
+12 and 13; flow run 16 and sign-off runs 10 and 11 were development runs.
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +460,10 @@ the release needs remains.
        copy with one cell moved by a site (``make check-frozen-bad``). The
        ECO lives in ``eco/`` with its own configuration,
        ``signoff/mahogany_tgp_eco.toml``.
-     - ``check-frozen`` in flow run 15 (passed: 381,894 instances, 58,477
-       connections and 58,475 signal nets' wires equal); its bad input run
-       outside make on flow run 15 (failed, as it must)
+     - ``check-frozen`` in flow runs 15 and 17 (passed: 381,894 instances,
+       58,477 connections and 58,475 signal nets' wires equal);
+       ``check-frozen-bad`` inside flow run 17's ``make signoff`` (the digest
+       check failed on the moved copy, as it must)
    * - E-2
      - A compare change that alters BIST results would change what software
        reads on good and faulty macros.
@@ -470,8 +472,8 @@ the release needs remains.
        word in both wrappers. The specification (memory BIST and the RTL
        changes after freeze) and the Interface document state it.
      - Bench on the patched RTL (``make eco-function`` in CI, and sign-off
-       run 10); ``make eco-check-bist-fault``: the 13 memory fault cases give
-       the flags that release 1.1's RTL gives
+       runs 12 and 13); ``make eco-check-bist-fault`` in flow run 17: the 13
+       memory fault cases give the flags that release 1.1's RTL gives
    * - E-3
      - Two swapped bits or one inverted bit on the select's BIST leg pass
        BIST with the old compare.
@@ -493,8 +495,8 @@ the release needs remains.
        form the test word (three-valued, over all 32 patterns). It found 960
        compare inputs on the select side and 152 test-word functions, 63
        carried by an existing net and 89 by none.
-     - Sign-off run 10: ``equiv`` against the resynthesized patched RTL and
-       ``rtl`` against the patched RTL passed
+     - Sign-off runs 12 and 13 (flow run 17): ``equiv`` against the
+       resynthesized patched RTL and ``rtl`` against the patched RTL passed
    * - E-5
      - A metal-only change was assumed possible and would leave the
        test-word nets overloaded.
@@ -505,8 +507,9 @@ the release needs remains.
        listed with its rule in ``runs/release_1_2_cells.tsv``; no start cell
        moved, and no logic is left without a load.
      - Run record "Release 1.2"; ``runs/release_1_2_cells.tsv``;
-       ``frozen`` in sign-off run 10 (687 cells added with the repair's two
-       hold buffers, 0 removed, 3 resized in place, 0 moved)
+       ``frozen`` in sign-off runs 12 and 13 (687 cells added with the
+       repair's two hold buffers, 0 removed, 3 resized in place, 0 moved);
+       trial 1 reproduced on estimates in flow run 18 (E-15)
    * - E-6
      - An ECO done by hand cannot be repeated or reviewed.
      - medium
@@ -517,13 +520,15 @@ the release needs remains.
        tried for this release. The check failed after the first route, and
        release 1.1's repair rounds made it worse; the repair of commit
        8d19030 closed it on a copy of that route.
-     - Flow runs 15 and 16; not yet in a clean run
+     - Flow runs 15 and 16; flow run 17 ran the stage from a fresh clone
+       (route 34 minutes, 9,023 to 0 markers; check failed at -13.06 ps;
+       repair; check passed at +15.7 ps)
    * - E-7
      - A frozen table left N/A would not show that the layout stayed.
      - high
      - ``[frozen]`` keeps ports, pins, pin order, outline, placement and
        clock tree; ``base_layers`` is not kept, since cells were added.
-     - Sign-off run 10 (development): ``frozen`` passed
+     - Sign-off runs 12 and 13 (flow run 17): ``frozen`` passed, 6 of 6
    * - E-8
      - A setup goal taken from the removed path, or never measured, lets the
        ECO lose slack on the remaining paths unseen.
@@ -532,9 +537,10 @@ the release needs remains.
        SS (``u_packetizer.room_q[12]``); less the 0.9 ps route noise of
        release 1.1, the goal is 12 ps. No path from functional write data
        reaches a fail flag after the ECO.
-     - ``eco/timing.tcl`` on flow run 15 before and flow run 16 after the
-       ECO (``runs/timing/``); sign-off run 10's goals check. The route
-       moved ``room_q[12]`` by 2.06 ps, more than the noise allowed for
+     - ``eco/timing.tcl`` on flow run 15 before and flow run 17 after the
+       ECO (``runs/timing/``); the goals check of sign-off runs 12 and 13.
+       The route moved ``room_q[12]`` by 2.06 ps, more than the noise
+       allowed for
    * - E-9
      - Views not rebuilt from the final database leave the integrator with
        release 1.1's timing.
@@ -543,8 +549,8 @@ the release needs remains.
        SDC from the ECO'd database, and the reports of both modes at SS, TT
        and FF. The LEF's pins equal release 1.1's by script. The Liberty
        still carries no OCV derate.
-     - Views of flow run 16: LEF compared (293 pins equal), LEF supply pins
-       checked; not yet from a clean run
+     - Views of flow run 17, inside its ``make signoff``: LEF compared (293
+       pins equal), LEF supply pins checked
    * - E-10
      - A project check left on release 1.1's database would not judge the
        ECO.
@@ -552,17 +558,18 @@ the release needs remains.
      - Scan, four-state, BIST faults, SLVT share, the drop at the sign-off
        offset and at each rail's worst offset, the floorplan and the LEF's
        supply pins run on the ECO'd database and the patched RTL.
-     - The same checks outside make on flow run 16 and the patched RTL (all
-       passed); not yet inside a clean ``make signoff``
+     - ``eco-project-checks`` and ``check-ir-scaled`` inside flow run 17's
+       ``make signoff`` (all passed)
    * - E-11
      - A release assembled from pieces at several commits cannot be
        rebuilt.
      - high
      - One ``make signoff`` from a fresh clone, and the ECO configuration's
-       ``--release`` on the same database. Open: the run at 73f8ff0 (flow
-       run 15) failed in the ECO stage and was stopped; no clean run of
-       8d19030 and no ``--release`` run have been made.
-     - Flow run 15; open
+       ``--release`` on the same database. The run at 73f8ff0 (flow run 15)
+       failed in the ECO stage and was stopped.
+     - Flow run 17 (``make signoff`` of f6c9be0, 3 hours 6 minutes, SIGNOFF
+       PASS in sign-off run 12) and sign-off run 13 (``--release``, SIGNOFF
+       PASS)
    * - E-12
      - Documents that describe release 1.1 mislead the integrator.
      - medium
@@ -574,14 +581,37 @@ the release needs remains.
      - low
      - This table. CI adds the patched bench and the leg-fault cases only.
      - CI at 73f8ff0 (21 minutes 13 seconds), 8d19030 (15 minutes 4
-       seconds) and 8153a38 (14 minutes 25 seconds), all passed
+       seconds), 8153a38 (14 minutes 25 seconds) and CI_ROW, all passed
+   * - E-14
+     - An ECO stage that gives another layout on another machine makes the
+       release impossible to rebuild, and its development runs say nothing
+       of it.
+     - high
+     - ``scripts/db_digest.py`` compares the clean run's ECO'd database with
+       flow run 16's, the development database that sign-off runs 10 and 11
+       judged: instances with master, place and orientation, connections,
+       and every wire.
+     - Flow run 17 against flow run 16: ``7_eco.odb`` and ``final.odb``
+       equal in instances, places, connections and wires (the final
+       databases byte for byte)
+   * - E-15
+     - The 596 buffers of the edit rest on trial 1, whose logs were lost.
+     - medium
+     - ``eco/unbuffered.sh`` (not read by ``make signoff``) rebuilds trial 1
+       from the derived edit without its feed, root and lane buffers, placed
+       and legalized as the ECO places its cells, and times it on the global
+       route's estimated parasitics.
+     - Flow run 18 (estimates, not routed): -317.45 ps at SS at a fail flag,
+       998 slew and 22 capacitance violations, longest test-word net
+       535.8 um, against +161.3 ps and none for the buffered edit on the same
+       estimate
    * - R1.2-1
      - An ECO that edits ``rtl/`` or the frozen scripts breaks the rebuild
        of the frozen database.
      - high
      - The patch is applied to a copy under ``build/eco``, and the rebuild
        is compared with flow run 14.
-     - ``check-frozen`` in flow run 15 (passed)
+     - ``check-frozen`` in flow runs 15 and 17 (passed)
    * - R1.2-2
      - The old compare misses swapped or inverted bits on the BIST leg,
        which the faulty-macro models cannot plant.
@@ -596,5 +626,5 @@ the release needs remains.
        remaining paths less the route noise, and sizing for any endpoint that
        the route moves below it.
      - Before-and-after tables of the run record; ``frozen`` figures of
-       sign-off run 10. The route moved a remaining path by 2.06 ps, over
+       sign-off runs 12 and 13. The route moved a remaining path by 2.06 ps, over
        the 0.9 ps allowed for, and the repair by sizing restored it

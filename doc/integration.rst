@@ -22,10 +22,11 @@ Release 1.2
 -----------
 
 Release 1.2 changes the memory BIST compare inside the SRAM wrappers by a
-functional ECO on this release's routed database (Specification, memory
-BIST; run record "Release 1.2"). It is not signed off yet, and the views
-below remain those of release 1.1. For the integrator it is meant to change
-this:
+functional ECO on release 1.1's routed database (Specification, memory
+BIST; run record "Release 1.2"). It is signed off (flow run 17, sign-off
+runs 12 and 13), and its views are written by ``make all`` from the ECO'd
+database into ``build/eco/views/`` (the table below names each; release
+1.1's stay in ``build/flow/views/``). For the integrator it changes this:
 
 * Pins and outline: none. The ECO's configuration keeps ports, pins, pin
   order, outline, placement and clock tree of release 1.1 (its ``[frozen]``
@@ -37,7 +38,14 @@ this:
   inputs and the test-word nets, but its route lays every net of the block
   again and its repair resizes a few cells and adds hold buffers, so the
   port arcs keep their paths and may move by a few picoseconds; take their
-  figures from the views of the signed-off database.
+  figures from release 1.2's views. Flow run 17's LEF has the same 293
+  pins as release 1.1's, shape for shape (``eco-lef-compare``).
+* Timing at the ports: release 1.2's views carry no OCV derates either. On
+  flow run 17, flat timing with the constraints' OCV needs 27.6 ps more
+  setup at ``sym_data[94]`` and 23.6 ps more clock-to-output at
+  ``axis_tdata[1]`` at SS than the views state, and 17.9 ps and 13.5 ps at
+  FF (``runs/timing/release_1_2_liberty.txt``); add the OCV allowance of
+  "Timing at the ports" to every port group.
 * Memory BIST: the software sequence, the cycle count and the result on a
   good or faulty macro are unchanged. A fault on the BIST input of a
   wrapper's write-port select (two swapped bits, an inverted bit) is now

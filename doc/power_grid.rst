@@ -639,9 +639,12 @@ against the 3 % limit. The drop map below is that of the worst offset,
 
 The release 1.2 ECO leaves the grid and the macros as released and adds 687
 cells (Run record "Release 1.2"). ``make eco-ir-offsets`` judges its final
-database at the worst offset of each rail from the table above; on the
-development database of flow run 16 both passed, VDD at (75, 5) um with
-2.53 % and VSS at (87.5, 2.5) um with 2.56 % at 1.25 times, against 2.54 %
-and 2.57 % for release 1.1. Release 1.2 is not signed off.
+database at the worst offset of each rail from the table above. In flow
+run 17, the ``make signoff`` that signed off release 1.2, both passed, VDD
+at (75, 5) um with 2.53 % and VSS at (87.5, 2.5) um with 2.56 % at 1.25
+times, against 2.54 % and 2.57 % for release 1.1; the development database
+of flow run 16, equal to flow run 17's, had given the same. At the sign-off
+offset, sign-off run 12 read VDD 1.44 % and VSS 1.13 % at the workload's
+power, 1.80 % and 1.42 % at 1.25 times. The table below is flow run 17's.
 
 .. include:: ../runs/ir_offsets_eco/table.rst

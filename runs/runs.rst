@@ -185,6 +185,31 @@ estimate.
      - 0
      - 19,505
      - Release 1.2: the BIST compare by a functional ECO on the released layout
+   * - 17
+     - f6c9be0
+     - one ``make signoff`` from a fresh clone: release 1.1 rebuilt (equal to
+       run 14), the release 1.2 ECO routed, checked (-13.06 ps), repaired and
+       checked again, views, sign-off and project checks; the ECO'd
+       database equals run 16's
+     - +15.7 (ECO check)
+     - 0
+     - +4.7 (ECO check)
+     - 0
+     - 0
+     - 19,505
+     - Release 1.2: the BIST compare by a functional ECO on the released layout
+   * - 18
+     - 64a422a (``eco/unbuffered.sh``)
+     - trial 1 (the edit without buffers) on run 17's start and edit plan,
+       placed, legalized and globally routed; estimated parasitics, no
+       detailed route
+     - -317.4 (estimate)
+     - -1.94
+     - -27.6 (estimate)
+     - --
+     - --
+     - 19,429
+     - Release 1.2: the BIST compare by a functional ECO on the released layout
 
 Sign-off runs
 -------------
@@ -311,6 +336,27 @@ corners.
      - 8d19030, ECO configuration, with ``--record``
      - SIGNOFF PASS, 29 passed
      - none (record not applicable while recording)
+     - +15.7
+     - +4.7
+     - 1.44
+     - 0
+     - Release 1.2: the BIST compare by a functional ECO on the released layout
+   * - 12
+     - 17
+     - f6c9be0, ECO configuration, ``make signoff``
+     - SIGNOFF PASS, 29 passed (lock not applicable: no locked limits where
+       the clone stood)
+     - none
+     - +15.7
+     - +4.7
+     - 1.44
+     - 0
+     - Release 1.2: the BIST compare by a functional ECO on the released layout
+   * - 13
+     - 17
+     - f6c9be0, ECO configuration, with ``--release``
+     - SIGNOFF PASS, 30 passed
+     - none
      - +15.7
      - +4.7
      - 1.44

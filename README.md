@@ -10,107 +10,104 @@ status sit on the chip's register ring, and a memory BIST tests the nine SRAM
 macros. The block (`mahogany_tgp`) is one flat level in ASAP7 at 900 MHz, and
 the chip places it four times.
 
-![Floorplan of mahogany_tgp](doc/layout.png)
+![Layout of mahogany_tgp, release 1.2](doc/layout_eco.png)
 
-The picture shows the final database of flow run 14, the release: the nine SRAM macros in
-dark grey, the placed cells in light grey with the flip-flops of lanes 0, 1
-and 2 in blue, orange and green, the packetizer's in red, the ring, settings
-and BIST registers in violet and the clock tree in yellow, under the M9 supply
-straps (VDD red, VSS blue). `make picture` draws it.
+The picture shows the final database of flow run 17, release 1.2: the nine
+SRAM macros in dark grey, the placed cells in light grey with the
+flip-flops of lanes 0, 1 and 2 in blue, orange and green, the packetizer's
+in red, the ring, settings and BIST registers in violet, the clock tree in
+yellow and the cells that the release 1.2 ECO added in magenta, under the M9
+supply straps (VDD red, VSS blue). `make picture
+PICTURE_ODB=build/eco/final.odb PICTURE_PNG=doc/layout_eco.png` draws it;
+`doc/layout.png` is release 1.1's (flow run 14).
 
-The design is **signed off** as release 1.1. In a fresh clone of commit
-ca335d3 whose build folder started empty, one `make signoff` at eight threads
-ran from synthesis to the last check without a restart, in 2 hours 23
-minutes (flow run 14). Its sign-off command gave SIGNOFF PASS with 29 checks passed and
-none pending (sign-off run 8), and every project check passed in the same run:
-four-state runs on the RTL and the final netlist, BIST fault cases on the RTL
-and the final netlist (13 each), scan shift through all eight chains, the SLVT
-share, the drop at 1.25 times, the floorplan and scan targets on the final
-database, and the supply pins of the hand-off LEF. `signoff run
-signoff/mahogany_tgp.toml --release` on the same database (sign-off run 9)
-gave SIGNOFF PASS with 29 checks passed and the record check passed. The run record "Release 1.1" in `runs/runs.rst` gives
-the stage times and the figures against release 1.0.
-
-Release 1.1 lets an instance sit at any offset of the package's bump array, in
-R0 and MY. The hand-off LEF offers every M9 strap as a supply pin, the grid
-starts its M9 straps in the west margin, and the drop stays within the limit
-at every offset judged (Power grid document, "The drop over the bump
-offsets"). The integration notes size the channels between instances from
-their pins. The RTL is that of release 1.0.
+The design is **signed off as release 1.2**. In a fresh clone of commit
+f6c9be0 whose build folder started empty, one `make signoff` at eight
+threads ran from synthesis to the last check without a restart, in 3 hours
+5 minutes 42 seconds (flow run 17): it rebuilt release 1.1's database and
+found it equal to flow run 14 (`check-frozen`), made the release 1.2 ECO on
+it, repaired and checked it, wrote the views, and ran the ECO
+configuration's sign-off and every project check. Its sign-off command gave
+SIGNOFF PASS with 29 checks passed and `record` passed against the recorded
+rows (sign-off run 12; `frozen` passed: 687 cells added, 0 removed, 3
+resized in place, 0 moved, 2,055 nets routed again), and every project
+check passed in the same run. `signoff run signoff/mahogany_tgp_eco.toml
+--release` on the same database (sign-off run 13) gave SIGNOFF PASS with 30 checks passed, the lock compared and nothing
+open. The
+ECO'd database equals that of flow run 16, the development run that first
+closed the ECO, instance for instance and wire for wire, so the ECO stage
+repeats exactly on a new machine. The run record "Release 1.2" in
+`runs/runs.rst` gives the stage times and every figure; commits after
+f6c9be0 change documents and the script of a trial that `make signoff` does
+not read (`eco/unbuffered.*`) only.
 
 Release 1.2 changes the memory BIST compare: each SRAM wrapper compares the
 read data with its own test word, taken ahead of the select onto the macro's
 write port, instead of the word on the write port. That removes the path
 from the functional write data into the BIST fail flags, which held release
-1.1's worst setup, and lets BIST see two swapped bits or an inverted bit on
-the select's BIST leg. The change is made as a functional ECO on release
-1.1's routed database: `rtl/`, `design.json` and the flow stay as released,
-`make` rebuilds release 1.1's database and compares it with flow run 14
-(`make check-frozen`), the RTL change is the patch `eco/bist_compare.patch`
-that make applies to a copy under `build/eco/`, and the ECO stage in `eco/`
-derives the netlist edit from the final netlist, adds its cells in free
-sites, routes, checks and repairs. Its sign-off configuration is
-`signoff/mahogany_tgp_eco.toml`. A layout signed off with it implements
-`rtl/` plus `eco/bist_compare.patch`.
+1.1's worst setup (+5.7 ps), and lets BIST see two swapped bits or an
+inverted bit on the select's BIST leg. The change is made as a functional
+ECO on release 1.1's routed database: `rtl/`, `design.json` and the flow
+stay as released, `make` rebuilds release 1.1's database and compares it
+with flow run 14 (`make check-frozen`), the RTL change is the patch
+`eco/bist_compare.patch` that make applies to a copy under `build/eco/`,
+and the ECO stage in `eco/` derives the netlist edit from the final netlist
+(965 compare inputs moved, 152 test-word functions, 685 cells: 89 gates and
+596 buffers), adds its cells in free sites, routes the die, checks, and
+repairs by sizing and two hold buffers. Its sign-off configuration is
+`signoff/mahogany_tgp_eco.toml`. The signed-off layout implements `rtl/`
+plus `eco/bist_compare.patch`. Pins, outline, placement of every release 1.1
+cell and the clock tree are those of release 1.1.
 
-**Release 1.2 is not signed off.** The one `make signoff` from a fresh clone of
-commit 73f8ff0 (flow run 15) rebuilt release 1.1's database exactly
-(`check-frozen` passed) and routed the ECO with 0 markers, but its check
-step failed: -13.06 ps of setup at lane 0's `cdf_odd` fail flag behind a
-root buffer of the new test-word trees, `u_packetizer.room_q[12]` moved by
-the whole-die route from +13.28 to +11.22 ps (below the ECO's 12 ps goal),
-two data-pin slews over 320 ps and -0.13 ps of hold. Release 1.1's repair
-rounds, that commit's fallback, made setup worse (-16.9 ps), and the run was
-stopped in round 2 with no sign-off. The repair of commit 8d19030 (sizing,
-in place for the start's cells, and two hold buffers) was then run on a copy
-of that routed ECO (flow run 16): its check read +15.7 ps of setup and
-+4.7 ps of hold, and sign-off run 10 of the ECO configuration passed 29
-checks, `frozen` among them (687 cells added, 0 removed, 3 resized, 0
-moved), and failed only `record`, for want of a recorded row; sign-off run 11, the same
-with `--record`, gave SIGNOFF PASS with 29 checks passed and wrote the ECO
-configuration's figures to `runs/signoff.csv`.
-These are development runs, not the clean run that a release needs: a fresh
-`make signoff` at the commit that carries these documents and the recorded
-figures, and the `--release` run on its database, remain.
-The run record "Release 1.2" gives the figures, and `doc/layout_eco.png`
-shows flow run 16 with the ECO's cells in magenta.
+Release 1.1 lets an instance sit at any offset of the package's bump array,
+in R0 and MY. The hand-off LEF offers every M9 strap as a supply pin, the
+grid starts its M9 straps in the west margin, and the drop stays within the
+limit at every offset judged (Power grid document, "The drop over the bump
+offsets"); release 1.2 was judged again at each rail's worst offset. The
+integration notes size the channels between instances from their pins.
+Release 1.1 was signed off from commit ca335d3 (flow run 14, sign-off runs 8
+and 9).
 
 The RTL was frozen at commit 8a824e0 with a die of 220.158 x 149.040 um
 (32,812 um2) and a core of 215.838 x 144.720 um (31,236 um2). Two RTL changes
 followed, each with its reason: memory BIST runs over eight data backgrounds
 (commits b18bb8a and 5d41e74, from a review), and release 1.2's BIST
 compare on the test word (from sign-off run 8's worst path), which is
-carried as a patch in `eco/` while `rtl/` stays as released. Every figure below comes from
-sign-off run 8 on flow run 14 unless another run is named. Every SRAM timing,
-power and IR figure rests on the typical-only SRAM views and the stated SRAM
-powers, and is an estimate.
+carried as a patch in `eco/` while `rtl/` stays as released. Every figure
+below comes from flow run 17 and its sign-off run 12 unless another run is
+named. Every SRAM timing, power and IR figure rests on the typical-only SRAM
+views and the stated SRAM powers, and is an estimate.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock 900 MHz at SS, 35 ps setup uncertainty, 5 % OCV | setup slack >= 0 | +5.7 ps (func, SS); +246.3 ps at TT, +285.9 ps at FF | sign-off run 8 |
-| Hold at every corner, 8 ps uncertainty | hold slack >= 0 | +5.5 ps (FF, func and shift) | sign-off run 8 |
-| Scan shift and ring clock at 100 MHz | setup slack >= 0 | +829.9 ps (shift, SS, worst over all path groups) | sign-off run 8 |
-| Port budgets (500, 445, 610 ps, 4 ns) | from the mean arrival | sdc and constrained checks passed | sign-off run 8 |
-| Registers on port paths | within 5 % or 30 ps of the mean | 23.9 ps | sign-off run 8 |
-| Clock-pin slew at TT | at most 60 ps | 52.5 ps | sign-off run 8 |
-| Data-pin slew, capacitance at SS | at most 320 ps | electrical check passed in both modes | sign-off run 8 |
-| Size | about 50,000 cells | 52,131 cells after synthesis (47,743 logic cells), 57,836 placed | sign-off run 8 |
-| Outline, 3:2 | die at most 32,813 um2 (fixed at RTL freeze) | 220.158 x 149.040 um, 32,812 um2; core 215.838 x 144.720 um (1.49:1) | sign-off run 8 |
-| Starting utilization | 56 % | 56.00 % at the RTL freeze (commit 8a824e0), 56.35 % after the BIST change in the frozen outline; 62.2 % final | floorplan check, flow runs 12 and 14; sign-off run 8 |
-| Supply pins for any bump offset | a whole strap of its net under every bump square on the die | the LEF offers 35 VDD and 35 VSS M9 straps as pins over the full height, with M9, V9 and Pad open | check-lef-pins, make checks of make signoff |
-| Signal routing on M1 to M7 | no signal above M7 | M7 5,344 um, M8 and M9 none | sign-off run 8, floorplan check on the final database |
-| SLVT share | at most 35 % of cells | 0.00 % (all 57,836 cells LVT) | check-slvt, make checks of make signoff |
-| Static IR drop at 1.25 times the workload's power | at most 3 % per rail | At the sign-off offset VDD 1.81 % (1.45 % at 65.8 mW), VSS 1.43 %; over 65 bump offsets in R0 and MY at most 2.57 % (VSS at (87.5, 2.5) um), estimate | sign-off run 8 and check-ir-scaled; `make ir-offsets` (Power grid document) |
-| Throughput, lowest lane | 0.5 symbols per cycle | 0.5026 (whole tiles with loads and flush: 0.4621) | workload run, sign-off run 8 |
-| Coverage | 90 % of lines and branches | 99.6 % and 98.7 % | sign-off run 8 |
-| Mutants caught | 26 of 30 and 14 of 20 in control | 30 of 30 and 19 of 20. The command's own proof settled mutant 7 as equivalent within its time limit in this run; where that proof runs out of time it counts as a survivor and the figure reads 29 of 30, as in an earlier clean run. `make formal-mutants` proves mutant 7 and the control survivor 104 | sign-off run 8 |
-| DRC and LVS | no class of error beyond a stock block's | DRC 0 (41,430 markers of stock rules), LVS passed | sign-off run 8 |
-| Memory BIST on the final netlist | passes, and fails with the faulty macro's flag | passes with good macros; each of 12 fault cases (stuck-at, coupling and address faults between words, bridges and coupling inside a word) fails with its macro's flag alone | check-bist-fault-netlist, make checks of make signoff |
-| Scan shift through every chain | every chain shifts | 8 chains of 963, 964, 964, 964, 964, 964, 964 (clk) and 280 (ring_clk) flip-flops shifted | check-scan, make checks of make signoff |
-| Four-state run after reset | no control output unknown | RTL and final netlist passed | check-xprop, make checks of make signoff |
-| Power at the workload | (stated for the grid) | 65.8 mW, of which 47.3 mW in the SRAMs (estimate) | sign-off run 8 |
+| Core clock 900 MHz at SS, 35 ps setup uncertainty, 5 % OCV | setup slack >= 0 | +15.7 ps (func, SS, `u_packetizer.room_q[12]`); +244.1 ps at TT, +284.0 ps at FF | sign-off run 12 |
+| ECO setup goal (release 1.2) | at least 12 ps at SS: release 1.1's worst with the fail flags set aside (+13.281 ps) less 0.9 ps of route noise | +15.7 ps; worst into a BIST fail flag +40.5 ps | goals check, sign-off run 12; `eco-timing` |
+| No functional path into the BIST fail flags (release 1.2) | no lane register reaches a flag | none in either mode (1,584 in release 1.1) | `eco-timing`, make signoff of flow run 17 |
+| Hold at every corner, 8 ps uncertainty | hold slack >= 0 | +4.7 ps (FF, func and shift) | sign-off run 12 |
+| Scan shift and ring clock at 100 MHz | setup slack >= 0 | +829.8 ps (shift, SS, worst over all path groups) | sign-off run 12 |
+| Port budgets (500, 445, 610 ps, 4 ns) | from the mean arrival | sdc and constrained checks passed | sign-off run 12 |
+| Registers on port paths | within 5 % or 30 ps of the mean | 29.1 ps (23.9 ps in release 1.1) | sign-off run 12 |
+| Clock-pin slew at TT | at most 60 ps | 52.5 ps | sign-off run 12 |
+| Data-pin slew, capacitance at SS | at most 320 ps | electrical check passed in both modes; worst data-pin slew 317.75 ps | sign-off run 12; timing reports of flow run 17 |
+| Size | about 50,000 cells | 52,489 cells after synthesis of the patched copy (48,072 logic cells), 58,523 placed | sign-off run 12 |
+| Outline, 3:2 | die at most 32,813 um2 (fixed at RTL freeze) | 220.158 x 149.040 um, 32,812 um2; core 215.838 x 144.720 um (1.49:1) | sign-off run 12 |
+| Starting utilization | 56 % | 56.00 % at the RTL freeze (commit 8a824e0), 56.35 % after the BIST change in the frozen outline; 62.4 % final | floorplan check of flow run 17; sign-off run 12 |
+| Layout kept by the ECO | ports, pins, outline, placement and clock tree of release 1.1 | `frozen` passed: 687 cells added, 0 removed, 3 resized in place, 0 moved; LEF pins equal release 1.1's (293) | sign-off runs 12 and 13; `eco-lef-compare` |
+| Supply pins for any bump offset | a whole strap of its net under every bump square on the die | the LEF offers 35 VDD and 35 VSS M9 straps as pins over the full height, with M9, V9 and Pad open | `eco-check-lef-pins`, make signoff of flow run 17 |
+| Signal routing on M1 to M7 | no signal above M7 | M7 15,714 um, M8 and M9 none | sign-off run 12, floorplan check on the final database |
+| SLVT share | at most 35 % of cells | 0.00 % (all 58,523 cells LVT) | `check-slvt`, make signoff of flow run 17 |
+| Static IR drop at 1.25 times the workload's power | at most 3 % per rail | At the sign-off offset VDD 1.80 % (1.44 % at 65.7 mW), VSS 1.42 %; at each rail's worst offset of release 1.1's sweep VDD 2.53 % at (75, 5) um, VSS 2.56 % at (87.5, 2.5) um, estimate | sign-off run 12 and `check-ir-scaled`; `eco-ir-offsets` of flow run 17 (Power grid document) |
+| Throughput, lowest lane | 0.5 symbols per cycle | 0.5026 (whole tiles with loads and flush: 0.4621) | workload run, sign-off run 12 |
+| Coverage | 90 % of lines and branches | 99.6 % and 98.7 % | sign-off run 12 |
+| Mutants caught | 26 of 30 and 14 of 20 in control | 30 of 30 and 19 of 20. The command's own proof settled mutant 7 as equivalent within its time limit in this run; where that proof runs out of time it counts as a survivor and the figure reads 29 of 30, as in an earlier clean run. `make formal-mutants` proves mutant 7 and the control survivor 104 | sign-off run 12 |
+| DRC and LVS | no class of error beyond a stock block's | DRC 0 (43,340 markers of stock rules), LVS passed | sign-off run 12 |
+| Memory BIST on the final netlist | passes, and fails with the faulty macro's flag | passes with good macros; each of 12 fault cases (stuck-at, coupling and address faults between words, bridges and coupling inside a word) fails with its macro's flag alone | `eco-check-bist-fault-netlist`, make signoff of flow run 17 |
+| BIST leg faults (release 1.2) | a swapped, inverted or stuck bit on the select's BIST leg fails BIST | all 5 cases fail with their macro's flag in the patched RTL; in release 1.1's wrappers the 4 swaps and inversions pass | `eco-check-bist-fault`, `eco-check-bist-leg-old`, make signoff of flow run 17 |
+| Scan shift through every chain | every chain shifts | 8 chains of 963, 964, 964, 964, 964, 964, 964 (clk) and 280 (ring_clk) flip-flops shifted | `check-scan`, make signoff of flow run 17 |
+| Four-state run after reset | no control output unknown | patched RTL and final netlist passed | `eco-check-xprop`, make signoff of flow run 17 |
+| Power at the workload | (stated for the grid) | 65.7 mW, of which 47.3 mW in the SRAMs (estimate) | sign-off run 12 |
 
 ## Using the repository
 
@@ -149,7 +146,8 @@ development runs; all passed. Later commits change documents only.
 | `make ir-offsets` | The sign-off `ir` check at every bump offset of the study on copies of release 1.1's final database (`IR_FINAL`), with the table in `runs/ir_offsets/` and `doc/ir_map_worst.png` |
 | `make formal-mutants` | Equivalence proofs of the two mutants that no test can catch |
 | `make model` | The Murphi models of the retry protocol, tile grouping and lane pipeline (outside CI) |
-| `make picture` | `doc/layout.png` from release 1.1's final database; `PICTURE_ODB=build/eco/final.odb PICTURE_PNG=doc/layout_eco.png` draws the ECO'd one |
+| `make picture` | `doc/layout.png` from release 1.1's final database; `PICTURE_ODB=build/eco/final.odb PICTURE_PNG=doc/layout_eco.png` draws release 1.2's |
+| `eco/unbuffered.sh START_ODB EDIT_PLAN OUT_DIR [THREADS]` | Trial 1 of the release 1.2 ECO (the edit without its buffers) on the global route's estimated parasitics, with its excerpt; not part of `make signoff` |
 
 `build/` holds every product and is never committed. Point it at a cache folder
 (`ln -s /var/cache/NAME build`) before the first run if you like. Every stage
@@ -189,25 +187,41 @@ The project needs these installed tools:
 Nothing stands in `signoff/pending`. These are known weaknesses and checks
 that were not done:
 
-- Release 1.2 is not signed off (above). In release 1.1, the signed-off
-  layout, the SRAM wrappers compare the read data with the word on the
-  macro's write port, so the functional write data reach the BIST fail flags
-  and hold the worst setup path (+5.7 ps). Release 1.2's patch removes the
-  path; in flow run 16 no lane register reaches a flag.
-- The release 1.2 ECO routes every net again, as release 1.1's ECO did. That
-  moved `room_q[12]` by -2.06 ps, more than the 0.9 ps of route noise that
-  its 12 ps goal allows for, and two data-pin slews over the limit. A route
-  of the changed nets alone was not tried for it.
+- Sign-off run 12, inside flow run 17's `make signoff`, compared no lock,
+  because its clone stood where the command finds no locked limits;
+  sign-off run 13 (`--release`, same database, same commit) compared it and
+  passed.
+
+- The release 1.2 ECO routes every net again, as release 1.1's ECO did
+  (34 minutes of flow run 17's run, and 26 more for the repair's route).
+  The first route moved `room_q[12]`, which the ECO does not touch, by
+  -2.06 ps, more than the 0.9 ps of route noise that the 12 ps goal allows
+  for, and took two data-pin slews over the limit; the repair restored both.
+  A route of the changed nets alone was not tried for release 1.2 (release
+  1.1's left -35.9 ps where the whole-die route gave +5.9 ps, run record
+  "Release 1.1").
 - The release 1.2 edit gives every test-word root a BUFx6f whatever its
-  load; one drove 39.7 fF across the die and needed the repair.
+  load; one drove 39.7 fF across the die and needed the repair. The edit
+  does not size the roots from their load and length, so another start may
+  need more repair.
+- The ECO stage has been seen to repeat exactly on a new machine (flow runs
+  16 and 17), but has run from one start only; its repair, which times
+  setup on the extraction from before it, has closed one set of misses.
+- The 596 buffers of the edit rest on trial 1, whose routed logs were lost.
+  Flow run 18 reproduces it on the global route's estimated parasitics only:
+  -317.45 ps at a fail flag, 998 slew and 22 capacitance violations, a
+  longest test-word net of 535.8 um (run record "Release 1.2").
 - The leg faults of release 1.2 cannot be planted in a netlist, so the final
   netlist's BIST check runs the 13 memory faults only.
 - The wire length rose by 23 % with the BIST change (527,602 um against
   428,923 um in flow run 11), already at global routing. A trial that
   compared the read data with the BIST's test word did not lower it, and the
-  cause was not found.
-- The worst data-pin slew at SS is 318.4 ps against the limit of 320 ps (flow
-  run 13's timing reports), so the margin there is small.
+  cause was not found. The release 1.2 ECO adds 8.5 % more (572,388 um),
+  for the test-word buffers' nets that run from the BIST registers across
+  the die.
+- The worst data-pin slew at SS is 317.75 ps against the limit of 320 ps
+  (flow run 17's timing reports; 318.4 ps in release 1.1), so the margin
+  there is small.
 - Memory BIST has no pause element, so it cannot see a retention fault that
   needs longer than about 660 cycles without a write
   (`make check-bist-fault-bad`).
@@ -221,18 +235,18 @@ that were not done:
   netlist; the RTL run fails on its bad input. The floorplan check's test of
   the routing layers has no bad input either.
 - The two mutant proofs start from zeros and cover the RTL as Yosys reads it.
-- The Liberty views carry no OCV derates: at SS the routed block needs 8 to
-  29 ps more setup and 7 to 22 ps more hold than they state (Integration
-  notes, "Timing at the ports").
+- The Liberty views carry no OCV derates, and `write_timing_model` writes the
+  same models with the derates in force. The integrator must add what flat
+  timing with the constraints' OCV adds: in release 1.2 (flow run 17) 27.6
+  ps of setup at `sym_data[94]` and 23.6 ps of clock-to-output at
+  `axis_tdata[1]` at SS, 17.9 and 13.5 ps at FF; over all port groups of
+  release 1.1, 8 to 29 ps more setup and 7 to 22 ps more hold than the views
+  state (Integration notes, "Timing at the ports").
 - The per-level split of the static drop was not measured; sign-off gives
   pin voltages only.
-- The ECO still routes the whole die for a few changed cells (42 minutes of
-  flow run 14's run). A route of the changed nets alone, with every other
-  net held, was built and reached 0 markers on flow run 13's repair, but left
-  -35.9 ps where the whole-die route gave +5.9 ps, so it is not in the flow
-  (run record "Release 1.1").
-- The ECO's repair still swaps pins, which it times on the extraction from
-  before the swap. The check step after the route judges the real figure, and
+- Release 1.1's ECO, which the rebuild of the frozen design repeats, swaps
+  pins in its repair, which it times on the extraction from before the
+  swap. The check step after the route judges the real figure, and
   a miss starts another round, but a second round tried on a routed result
   stopped in the incremental global route with congestion (GRT-0116), so a
   miss may fail the stage. Flow run 14 needed one round.
