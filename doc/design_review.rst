@@ -581,7 +581,7 @@ are those of the run table. Release 1.2 is signed off by flow run 17 (one
      - low
      - This table. CI adds the patched bench and the leg-fault cases only.
      - CI at 73f8ff0 (21 minutes 13 seconds), 8d19030 (15 minutes 4
-       seconds), 8153a38 (14 minutes 25 seconds) and CI_ROW, all passed
+       seconds), 8153a38 (14 minutes 25 seconds) and bcc876e (13 minutes 28 seconds), all passed
    * - E-14
      - An ECO stage that gives another layout on another machine makes the
        release impossible to rebuild, and its development runs say nothing

@@ -726,16 +726,14 @@ markers), and the check step passed::
     7_eco_routed: capacitance_violations 0.0
     eco: the routed ECO meets timing
 
-The ECO stage repeats exactly on a new machine. ``scripts/db_digest.py`` on
-flow run 17's ECO'd databases against flow run 16's::
-
-    build/eco/7_eco.odb:  instances 63695, connections 59164, signal_wires 59162, supply_wires 2, die 1
-    db-digest: PASS: instances, places, connections and wires equal flow run 16's 7_eco.odb
-    build/eco/final.odb:  instances 379573, connections 59164, signal_wires 59162, supply_wires 2, die 1
-    db-digest: PASS: instances, places, connections and wires equal flow run 16's final.odb
-
-The final databases are even equal byte for byte (sha256 bc321834d1ed1580
-in both drop tables), and the layout picture drawn from flow run 17's is
+The ECO stage repeats exactly on a new machine. ``scripts/db_digest.py``
+run on flow run 17's ECO'd databases with ``--against`` the digests of
+flow run 16's printed "PASS: instances, places, connections and wires
+equal" for both: ``build/eco/7_eco.odb`` (63,695 instances, 59,164
+connections, 59,162 signal nets' wires) and ``build/eco/final.odb``
+(379,573 instances with the fill, the same connections and wires). The
+files are even equal byte for byte (``cmp``; sha256 of ``final.odb``
+bc321834d1ed1580...), and the layout picture drawn from flow run 17's is
 pixel for pixel flow run 16's. Every figure of flow run 16 in this record
 therefore holds for flow run 17; the tables above are flow run 17's own.
 
@@ -796,7 +794,9 @@ they are not in the start.
 Worst setup and hold per mode at SS, TT and FF are the table "Worst slack
 after the ECO" above, and the ten worst setup endpoints at SS in ``func``
 are listed below it; sign-off run 12 read the same figures (its excerpt).
-CI of commit CI_COMMIT took CI_TIME on a clean clone; the commits after
+CI (``.ci/run`` with an empty home) on a clean clone of commit bcc876e, the
+commit that first carried this section, passed in 13 minutes 28 seconds
+with nothing else running; the commits after
 f6c9be0 change documents and the script of trial 1 (``eco/unbuffered.*``)
 only, which ``make signoff`` does not read.
 

@@ -129,7 +129,9 @@ and the bad inputs of the LEF comparison; it runs no layout of the ECO. It
 took 21 minutes 13 seconds on a clean clone of commit 73f8ff0, beside a
 `make signoff` run on the same machine, and 15 minutes 4 seconds on a clean
 clone of commit 8d19030 and 14 minutes 25 seconds on one of 8153a38, beside
-development runs; all passed. Later commits change documents only.
+development runs, and 13 minutes 28 seconds on a clean clone of bcc876e
+(release 1.2's documents, with the trial 1 script) with nothing beside it;
+all passed. Later commits change documents only.
 
 | Command | What it does |
 |---|---|
