@@ -10,7 +10,8 @@ SIGNOFF_RECORD ?=
 CONFIG := signoff/mahogany_tgp.toml
 ECO_CONFIG := signoff/mahogany_tgp_eco.toml
 
-.PHONY: all ci function eco-function eco-check-bist-leg signoff eco-project-checks check-frozen check-frozen-bad clean picture
+.PHONY: all ci function eco-function eco-check-bist-leg signoff eco-project-checks check-frozen check-frozen-bad clean picture \
+	check-release-1-2 check-release-1-3
 
 # Hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) of release 1.2's
 # ECO'd database and of the 1.0 GHz grade, the checks of their LEFs, and the
@@ -29,6 +30,7 @@ include eco/eco.mk
 include eco/views.mk
 include eco/ir.mk
 include grade/grade.mk
+include views/views.mk
 
 # RTL, bench and mutants, then the flow through global placement with both
 # grades' constraints
@@ -51,7 +53,7 @@ eco-check-bist-leg: $(ECO_BUILD)/design.json
 # GDS, checked against flow run 14, then the ECO, its views, the command on
 # the ECO'd database and the project's own checks side by side. The checks
 # run even when the command fails, and the target fails when either does.
-signoff: check-frozen eco-synth eco-gds eco-views
+signoff: check-frozen eco-synth eco-gds check-release-1-2 eco-views
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_eco.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory eco-project-checks BIST_JOBS=6 || status=1; \
@@ -88,6 +90,16 @@ eco-check-lef-pins: $(ECO_VIEWS)/mahogany_tgp.lef
 check-frozen: $(FLOW_BUILD)/final.gds
 	openroad -python -no_init -exit scripts/db_digest.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.digest \
 	  --against runs/frozen/flow_run_14.digest
+
+# The rebuilt final databases of both grades equal the released ones:
+# instances and places, connections, and every wire opcode by opcode
+check-release-1-2: $(ECO_BUILD)/final.gds
+	openroad -python -no_init -exit scripts/db_digest.py $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.digest \
+	  --against runs/frozen/release_1_2.digest
+
+check-release-1-3: $(GRADE_BUILD)/final.gds
+	openroad -python -no_init -exit scripts/db_digest.py $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.digest \
+	  --against runs/frozen/release_1_3.digest
 
 # The digest must tell flow run 14 with one cell moved by a site from flow run 14
 check-frozen-bad: $(FLOW_BUILD)/final.odb

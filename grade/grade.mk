@@ -217,7 +217,7 @@ grade-project-checks:
 # swap, the grade's views, its sign-off run and every project check on it.
 # The checks run even when the command fails, and the target fails when
 # either does.
-signoff-1g: check-frozen eco-synth eco-gds eco-views grade-design grade-gds grade-views
+signoff-1g: check-frozen eco-synth eco-gds check-release-1-2 eco-views grade-design grade-gds check-release-1-3 grade-views
 	@status=0; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_1g.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory grade-project-checks BIST_JOBS=4 || status=1; \
