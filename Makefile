@@ -14,10 +14,13 @@ ECO_CONFIG := signoff/mahogany_tgp_eco.toml
 	check-release-1-2 check-release-1-3
 
 # Hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) of release 1.2's
-# ECO'd database and of the 1.0 GHz grade, the checks of their LEFs, and the
-# timing reports and tables of both modes at every corner
+# ECO'd database and of the 1.0 GHz grade, the checks of their LEFs, the
+# timing reports and tables of both modes at every corner, and the timing
+# views with the block's OCV with their check, the chip-level trial and the
+# loop table
 all: eco-views eco-gds eco-check-lef-pins eco-lef-compare eco-reports eco-timing eco-liberty-derate \
-	grade-views grade-gds grade-check-lef-pins grade-lef-compare grade-reports grade-timing grade-liberty-derate
+	grade-views grade-gds grade-check-lef-pins grade-lef-compare grade-reports grade-timing grade-liberty-derate \
+	eco-ocv-views grade-ocv-views views-check views-check-bad views-trial views-loops
 
 include flow/flow.mk
 include flow/backend.mk

@@ -179,6 +179,7 @@ proc same_as_path {name kind edge clock_transition second value} {
 set_input_transition 20 [get_ports $clock_ports]
 set_input_transition 20 [get_ports $inputs]
 set_load 11.52 [get_ports $outputs]
+read_spef $spef
 foreach name $inputs {
   set clocks {}
   foreach path_end [find_timing_paths -from [get_ports $name] -path_delay min_max -group_path_count 4] {
@@ -242,64 +243,57 @@ foreach name $outputs {
   }
 }
 
-# Time every table point. A clock transition times the whole tree again,
-# while the data transitions and the loads change only the port nets, so
-# both step together under each clock transition.
-set steps [expr {max([llength $transitions], [llength $loads])}]
-foreach clock_transition $transitions {
-  set_input_transition $clock_transition [get_ports $clock_ports]
-  for {set step 0} {$step < $steps} {incr step} {
-    set data_transition [lindex $transitions $step]
-    set load [lindex $loads $step]
-    if {$data_transition ne ""} {
-      set_input_transition $data_transition [get_ports $inputs]
-    }
-    if {$load ne ""} {
-      set_load $load [get_ports $outputs]
-    }
+# Time every table point. The reduced wire models keep the output load that
+# they were built with, so the extraction is read again after each change of
+# load, and each data transition steps together with a load.
+if {[llength $transitions] != [llength $loads]} {
+  error "measure: the tables need as many transitions as loads"
+}
+foreach data_transition $transitions load $loads {
+  set_input_transition $data_transition [get_ports $inputs]
+  set_load $load [get_ports $outputs]
+  read_spef $spef
+  foreach clock_transition $transitions {
+    set_input_transition $clock_transition [get_ports $clock_ports]
 
     # Inputs: the check's required time at the port, from its slack and
     # arrival, against the capture edge one period after the launch
-    if {$data_transition ne ""} {
-      foreach name $inputs {
-        set pin [sta::find_pin $name]
-        foreach side {max min} kind {setup hold} {
-          foreach edge {rise fall} {
-            if {![dict exists $related $name,$kind,$edge]} continue
-            lassign [dict get $related $name,$kind,$edge] clock
-            set slack [get_property $pin slack_${side}_$edge]
-            set arrival [get_property $pin arrival_${side}_$edge]
-            if {![finite $slack] || ![finite $arrival]} {
-              error "measure: $name has no $kind slack at $clock_transition/$data_transition ps"
-            }
-            if {$kind eq "setup"} {
-              set value [expr {[get_property [get_clocks $clock] period] - ($slack + $arrival)}]
-            } else {
-              set value [expr {$arrival - $slack}]
-            }
-            same_as_path $name $kind $edge $clock_transition $data_transition $value
-            row arc $name $kind $edge $clock $clock_transition $data_transition [format %.3f $value]
+    foreach name $inputs {
+      set pin [sta::find_pin $name]
+      foreach side {max min} kind {setup hold} {
+        foreach edge {rise fall} {
+          if {![dict exists $related $name,$kind,$edge]} continue
+          lassign [dict get $related $name,$kind,$edge] clock
+          set slack [get_property $pin slack_${side}_$edge]
+          set arrival [get_property $pin arrival_${side}_$edge]
+          if {![finite $slack] || ![finite $arrival]} {
+            error "measure: $name has no $kind slack at $clock_transition/$data_transition ps"
           }
+          if {$kind eq "setup"} {
+            set value [expr {[get_property [get_clocks $clock] period] - ($slack + $arrival)}]
+          } else {
+            set value [expr {$arrival - $slack}]
+          }
+          same_as_path $name $kind $edge $clock_transition $data_transition $value
+          row arc $name $kind $edge $clock $clock_transition $data_transition [format %.3f $value]
         }
       }
     }
 
     # Outputs: the latest and earliest arrival and transition at the port
-    if {$load ne ""} {
-      foreach name $outputs {
-        set pin [sta::find_pin $name]
-        foreach side {max min} kind {late early} {
-          foreach edge {rise fall} {
-            if {![dict exists $related $name,$kind,$edge]} continue
-            lassign [dict get $related $name,$kind,$edge] clock
-            set arrival [get_property $pin arrival_${side}_$edge]
-            set slew [get_property $pin slew_${side}_$edge]
-            if {![finite $arrival]} {
-              error "measure: $name has no $kind arrival at $clock_transition ps and $load fF"
-            }
-            same_as_path $name $kind $edge $clock_transition $load $arrival
-            row arc $name $kind $edge $clock $clock_transition $load [format %.3f $arrival] [format %.3f $slew]
+    foreach name $outputs {
+      set pin [sta::find_pin $name]
+      foreach side {max min} kind {late early} {
+        foreach edge {rise fall} {
+          if {![dict exists $related $name,$kind,$edge]} continue
+          lassign [dict get $related $name,$kind,$edge] clock
+          set arrival [get_property $pin arrival_${side}_$edge]
+          set slew [get_property $pin slew_${side}_$edge]
+          if {![finite $arrival]} {
+            error "measure: $name has no $kind arrival at $clock_transition ps and $load fF"
           }
+          same_as_path $name $kind $edge $clock_transition $load $arrival
+          row arc $name $kind $edge $clock $clock_transition $load [format %.3f $arrival] [format %.3f $slew]
         }
       }
     }
@@ -314,6 +308,7 @@ puts "measure: ports timed at [llength $transitions] clock transitions"
 # its own, by paths.
 if {$mode eq "shift"} {
   set_load 11.52 [get_ports $outputs]
+  read_spef $spef
   foreach name {scan_en test_mode} {
     unset_case_analysis [get_ports $name]
     foreach clock {clk ring_clk} {

@@ -42,3 +42,26 @@ $(eval $(call ocv_views,$(GRADE_BUILD),$(GRADE_ENV)))
 
 eco-ocv-views: $(ECO_BUILD)/views/ocv/views.done
 grade-ocv-views: $(GRADE_BUILD)/views/ocv/views.done
+
+.PHONY: views-check views-check-bad views-trial views-loops
+
+# Each view against the routed block timed flat with the constraints' OCV,
+# at the comparison's point and over the stated range, for both grades, both
+# modes and every corner
+views-check: eco-ocv-views grade-ocv-views
+	$(PYTHON) views/check.py --grade 1.2 --views $(ECO_BUILD)/views/ocv --database $(ECO_BUILD)/final.odb \
+	  --out $(ECO_BUILD)/views/check --jobs 6
+	$(PYTHON) views/check.py --grade 1g --views $(GRADE_BUILD)/views/ocv --database $(GRADE_BUILD)/final.odb \
+	  --sdc 'constraints/{mode}_1g.sdc' --flavours "LVT SLVT" --out $(GRADE_BUILD)/views/check --jobs 6
+
+# A chip with a register of its own on every port group, timed at SS and FF
+# in both modes with the views and with the block's netlist and extraction
+views-trial: eco-ocv-views grade-ocv-views
+	$(PYTHON) views/trial.py --grade 1.2 $(ECO_BUILD) LVT "" --grade 1g $(GRADE_BUILD) "LVT SLVT" _1g \
+	  --work build/views_trial --jobs 4 --threads 2
+
+# The common clock insertion of each interface pair that can close a loop
+# through the chip in one cycle
+views-loops: $(ECO_BUILD)/views/mahogany_tgp_FF.spef $(GRADE_BUILD)/views/mahogany_tgp_FF.spef
+	$(PYTHON) views/loops.py --grade 1.2 $(ECO_BUILD) LVT "" --grade 1g $(GRADE_BUILD) "LVT SLVT" _1g \
+	  --work build/views_loops --jobs 4 --threads 2

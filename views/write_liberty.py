@@ -63,13 +63,16 @@ def read_table(path):
     return session, arcs, capacitance, missing
 
 
-def grid(arc, edge, rows, columns):
-    """One table of an arc, rows by columns, or None where a point is missing."""
+def grid(arc, edge, rows, columns, clock_first=True):
+    """One table of an arc, rows by columns, or None where a point is missing.
+    The measured points are keyed by the clock transition first; a constraint
+    table has the data transition on its rows."""
     values = []
     for row in rows:
         line = []
         for column in columns:
-            point = arc["points"].get((edge, row, column))
+            key = (edge, row, column) if clock_first else (edge, column, row)
+            point = arc["points"].get(key)
             if point is None:
                 return None
             line.append(point)
@@ -117,7 +120,7 @@ def pin_group(port, direction, arcs, capacitance, side, transitions, loads, inde
             text += f'{inner}  related_pin : "{entry["clock"]}";\n'
             text += f"{inner}  timing_type : {timing_type};\n"
             for edge in ("rise", "fall"):
-                values = grid(entry, edge, transitions, transitions)
+                values = grid(entry, edge, transitions, transitions, clock_first=False)
                 if values is None:
                     fail(f"{port} has no complete {arc} table for a {edge}")
                 text += table(f"{edge}_constraint", "view_constraint", values, lambda point: point[0], inner + "  ")
