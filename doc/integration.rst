@@ -73,66 +73,11 @@ the integrator it changes this:
   finds every pin of the grade's LEF equal to release 1.2's, in direction,
   use and shapes, and the ``frozen`` check of the grade's sign-off keeps
   placement, clock tree and every wire on M1 to M9.
-* Timing at the ports: no swapped cell lies on a port path, so the grade's
-  Liberty views give the same port arcs as release 1.2's, to within 0.1 ps
-  at every corner (flow run 19). The clock tree is the same, with the same
-  insertion delay and 29.1 ps between the port registers. The chip must meet
-  the grade's budgets above with these arcs. The views carry no OCV derate:
-  add 27.6 ps of setup at ``sym_data[94]`` and 23.6 ps of clock-to-output at
-  ``axis_tdata[1]`` at SS, 17.9 and 13.5 ps at FF (flow run 19), and the
-  allowance of "Timing at the ports" to every port group.
-* Port arcs: the table gives the worst port of each ``clk`` group of the
-  grade's views (``Liberty``) and of the routed block timed flat with the
-  constraints' OCV, from flow run 19's ``make grade-liberty-derate``. The
-  arcs count from the block's ``clk`` pin, so they hold the block's own
-  insertion delay (214.8 to 331.1 ps at SS).
-
-  .. list-table:: Port arcs of the 1.0 GHz grade (ps)
-     :header-rows: 1
-
-     * - Group
-       - Outside delay
-       - Setup or clock-to-output at SS, Liberty
-       - The same, routed with OCV
-       - Hold at FF, Liberty
-       - Hold at FF, routed with OCV
-     * - ``sym_valid``, ``sym_data``
-       - 500
-       - 62.1
-       - 89.6
-       - 133.8
-       - 146.6
-     * - ``sym_ready``
-       - 500
-       - 458.0
-       - 480.9
-       - --
-       - --
-     * - ``retry_ready``
-       - 445
-       - -121.0
-       - -100.8
-       - 127.0
-       - 139.3
-     * - ``retry_valid``, ``retry_data``
-       - 445
-       - 564.4
-       - 592.6
-       - --
-       - --
-     * - ``axis_tready``
-       - 610
-       - -32.7
-       - -10.1
-       - 125.7
-       - 136.5
-     * - ``axis_tvalid``, ``axis_tdata``, ``axis_tkeep``, ``axis_tlast``
-       - 610
-       - 471.7
-       - 495.2
-       - --
-       - --
-
+* Timing at the ports: no swapped cell lies on a port path, and the clock
+  tree is the same, with the same insertion delay and 29.1 ps between the
+  port registers. The chip must meet the grade's budgets above with the
+  grade's own views in ``build/grade_1g/views/ocv/`` ("Timing at the
+  ports"), which carry the block's OCV.
 * Power: 70.0 mW at the workload by sign-off, which counts the SRAMs at the
   locked 900 MHz figures; with the SRAMs at 3.334 and 2.223 mW, about 2.7 mW
   more. The drop at 1.25 times that power stays within 3 % at every offset
@@ -163,12 +108,9 @@ database into ``build/eco/views/`` (the table below names each; release
   port arcs keep their paths and may move by a few picoseconds; take their
   figures from release 1.2's views. Flow run 17's LEF has the same 293
   pins as release 1.1's, shape for shape (``eco-lef-compare``).
-* Timing at the ports: release 1.2's views carry no OCV derates either. On
-  flow run 17, flat timing with the constraints' OCV needs 27.6 ps more
-  setup at ``sym_data[94]`` and 23.6 ps more clock-to-output at
-  ``axis_tdata[1]`` at SS than the views state, and 17.9 ps and 13.5 ps at
-  FF (``runs/timing/release_1_2_liberty.txt``); add the OCV allowance of
-  "Timing at the ports" to every port group.
+* Timing at the ports: take the arcs from release 1.2's views in
+  ``build/eco/views/ocv/`` ("Timing at the ports"), which carry the block's
+  OCV.
 * Memory BIST: the software sequence, the cycle count and the result on a
   good or faulty macro are unchanged. A fault on the BIST input of a
   wrapper's write-port select (two swapped bits, an inverted bit) is now
@@ -191,10 +133,12 @@ Views
      - Abstract with the signal pins, every M9 strap as a supply pin, and
        obstructions on M1 to M8
    * - Liberty
-     - One timing model per corner (SS, TT and FF), each written in a session
-       of its own on the extracted wires, from the functional constraints
-       without input drivers and output loads. See "Timing at the ports" for
-       what they leave out
+     - A late and an early view per mode (``func``, ``shift``) and corner
+       (SS, TT and FF) in ``views/ocv/``, with the block's OCV, as tables
+       over the clock and data transitions and the output load ("Timing at
+       the ports"). The nominal ``mahogany_tgp_<corner>.lib`` models beside
+       them are written by ``write_timing_model``, carry no OCV and serve
+       only as the check's bad input
    * - Netlist
      - The final Verilog netlist with scan
    * - SPEF
@@ -657,152 +601,177 @@ exactly that macro's ``BIST_FAIL`` bit.
 Timing at the ports
 -------------------
 
-The Liberty views model each data port by a setup and a hold constraint
-against the rising edge at its clock pin (inputs) or by a clock-to-output
-delay against the load (outputs). ``flow/views.tcl`` writes each corner's
-model on the wires that it has just extracted, from the functional
-constraints without the input drivers and output loads, because the chip
-adds its own.
+Each grade has one pair of Liberty views per mode and corner, in
+``build/eco/views/ocv/`` for release 1.2 and ``build/grade_1g/views/ocv/``
+for the 1.0 GHz grade, written by ``make all``:
 
-To check the views, ``scripts/port_timing.tcl`` times the routed block in the
-same way, one corner a session, on the final database with the views' SPEF and
-constraints and the outputs loaded as ``constraints/func.sdc`` loads them
-(4 fF, or 10 fF for the stream and scan outputs), and
-``scripts/liberty_ports.py`` reads the views at the same loads. Without the OCV derates, the routed block of
-flow run 13 matches 410 of the 412 arcs of each view within 0.02 ps, at SS, TT
-and FF alike. The other two are the reset arcs below. The tables give the worst
-port of each group from those views (``Liberty``) and from the routed block
-with the 5 % OCV of the constraints (``routed with OCV``). Setup and the latest
-clock-to-output are at SS, hold and the earliest clock-to-output at FF. No path
-from or to a data port reaches an SRAM pin in the ``func`` mode.
+.. code-block:: text
 
-.. list-table:: Inputs (ps)
+   mahogany_tgp_<mode>_<corner>_late.lib     setup, hold, latest clock-to-output
+   mahogany_tgp_<mode>_<corner>_early.lib    setup, hold, earliest clock-to-output
+
+``<mode>`` is ``func`` or ``shift`` and ``<corner>`` is ``SS``, ``TT`` or
+``FF``. Both files of a pair carry the same setup and hold tables and differ
+only in the output arcs. ``views/measure.tcl`` times the routed block flat at
+every point of the tables, one mode and corner a session, on the corner's
+extraction with the mode's own constraints and their OCV (5 % on cells and
+nets, 10 % on the SRAMs), and ``views/write_liberty.py`` writes the tables.
+The arcs therefore hold the block's own OCV:
+
+* Input setup is the late data delay to the register less the early
+  capture clock insertion plus the setup time. Input hold is the late
+  insertion less the early data delay plus the hold time. Both are tables
+  over the data pin's transition (``index_1``) and the clock pin's
+  transition (``index_2``), for a rising and a falling data edge.
+* The latest and the earliest clock-to-output are tables over the clock
+  pin's transition and the output load, with the output transition beside
+  each.
+* No arc holds the block's clock uncertainty. The chip applies its own
+  once.
+
+The tables hold 5, 10, 20, 30, 40, 60 and 80 ps at every data and clock pin
+and 0.72, 1.44, 2.88, 5.76, 11.52, 23.04 and 46.08 fF at every output, at
+SS, TT and FF alike. Keep the chip within that range: each input states a
+``max_transition`` of 80 ps and each output a ``max_capacitance`` of
+46.08 fF, so the chip's own slew and load checks show a use outside it. The
+check below holds over the whole range.
+
+Read a pair for each corner and time each mode in its own session (or
+scene), because the two modes hold ``test_mode`` and ``scan_en`` at
+different values:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max build/eco/views/ocv/mahogany_tgp_func_SS_late.lib
+   read_liberty -corner ss -min build/eco/views/ocv/mahogany_tgp_func_SS_early.lib
+   read_liberty -corner ff -max build/eco/views/ocv/mahogany_tgp_func_FF_late.lib
+   read_liberty -corner ff -min build/eco/views/ocv/mahogany_tgp_func_FF_early.lib
+
+Set no derate on the instances of ``mahogany_tgp``, because their arcs
+already carry the block's OCV. Derate the chip's own cells and nets by
+instance and net, not by a global ``set_timing_derate``, which would reach
+the views too:
+
+.. code-block:: tcl
+
+   set chip_cells [get_cells -filter "ref_name != mahogany_tgp" *]
+   set_timing_derate -early 0.95 -cell_delay $chip_cells
+   set_timing_derate -late 1.05 -cell_delay $chip_cells
+   set_timing_derate -early 0.95 -net_delay [get_nets *]
+   set_timing_derate -late 1.05 -net_delay [get_nets *]
+
+``views/ports_without_arcs.tsv`` lists every port that has no setup or hold
+arc in a mode, with its reason:
+
+.. list-table:: Ports without an arc
    :header-rows: 1
 
-   * - Group
-     - Clock
-     - Setup at SS, Liberty
-     - Setup at SS, routed with OCV
-     - Hold at FF, Liberty
-     - Hold at FF, routed with OCV
-   * - ``sym_valid``, ``sym_data``
-     - ``clk``
-     - 63.7
-     - 91.2
-     - 129.9
-     - 142.4
-   * - ``retry_ready``
-     - ``clk``
-     - -119.8
-     - -99.6
-     - 126.3
-     - 138.6
-   * - ``axis_tready``
-     - ``clk``
-     - -31.0
-     - -8.5
-     - 124.5
-     - 135.2
-   * - ``ring_in_valid``, ``ring_in_data``
-     - ``ring_clk``
-     - 230.6
-     - 248.3
-     - 25.4
-     - 29.5
-   * - ``ring_node_id``
-     - ``ring_clk``
-     - 86.3
-     - 97.1
-     - 0.8
-     - 5.8
-   * - ``scan_in[0]`` to ``[6]``
-     - ``clk``
-     - none
-     - none
-     - 130.1
-     - 140.0
-   * - ``scan_in[7]``
-     - ``ring_clk``
-     - 23.1
-     - 31.2
-     - 14.1
-     - 18.8
+   * - Mode
+     - Ports
+     - Missing
+     - Reason
+   * - ``func``
+     - ``rst_n``, ``ring_rst_n``
+     - setup and hold
+     - Asserted asynchronously. In this mode each reaches only the clear
+       pins of its two-flop synchronizer, and need not be timed by the chip
+       (see "Resets and test mode")
+   * - ``func``
+     - ``test_mode``, ``scan_en``
+     - setup and hold
+     - Held low through functional operation
+   * - ``func``
+     - ``scan_in[0]`` to ``[6]``
+     - setup
+     - Scan data moves only while ``scan_en`` is high, so in this mode a
+       chain input reaches no register within a cycle. Hold is timed
 
-.. list-table:: Outputs (ps)
+Every output has both arcs in both modes. In ``shift``, ``rst_n`` and
+``ring_rst_n`` reach the registers through the synchronizers' bypass and
+have setup and hold arcs against ``clk`` and ``ring_clk``. ``scan_en`` and
+``test_mode`` have arcs against both clocks, each timed with the other held
+at 1, because scan test changes one at a time. In the chip's ``shift`` mode,
+leave the one that you time free of case analysis.
+
+Loops through the chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+A receiver may close a loop through the chip in one cycle, such as an
+``axis_tready`` derived from ``axis_tvalid``. Timed flat, such a path gets
+back the common part of the block's clock tree (clock reconvergence
+pessimism). The views cannot, because the latest ``axis_tvalid`` carries the
+late insertion and the ``axis_tready`` setup the early one. The table gives,
+for each such pair, the arrival at the last clock pin that both paths share,
+late and early with OCV, and their difference, which is what flat timing
+gives back. Credit that difference on the loop's path, or time the loop flat
+from the netlist and SPEF.
+
+.. list-table:: Common clock insertion of each loop pair, both grades (ps)
    :header-rows: 1
 
-   * - Group
-     - Clock
-     - Latest at SS, Liberty
-     - Latest at SS, routed with OCV
-     - Earliest at FF, routed
-     - Earliest at FF, routed with OCV
-   * - ``sym_ready``
-     - ``clk``
-     - 455.6
-     - 478.4
-     - 223.3
-     - 212.2
-   * - ``retry_valid``, ``retry_data``
-     - ``clk``
-     - 562.2
-     - 590.2
-     - 224.0
-     - 212.8
-   * - ``axis_tvalid``, ``axis_tdata``, ``axis_tkeep``, ``axis_tlast``
-     - ``clk``
-     - 470.0
-     - 493.5
-     - 207.1
-     - 196.7
-   * - ``ring_out_valid``, ``ring_out_data``
-     - ``ring_clk``
-     - 208.9
-     - 219.3
-     - 100.0
-     - 95.0
-   * - ``scan_out[0]`` to ``[6]``
-     - ``clk``
-     - 509.5
-     - 534.9
-     - 226.8
-     - 215.5
-   * - ``scan_out[7]``
-     - ``ring_clk``
-     - 184.5
-     - 193.7
-     - 100.7
-     - 95.7
+   * - Pair
+     - Last common clock pin
+     - Late and early at SS
+     - Credit at SS
+     - Credit at FF
+   * - ``axis_tvalid`` to ``axis_tready``
+     - ``clkbuf_3_5_0_clk_regs/Y``
+     - 215.79, 187.88
+     - 27.90
+     - 16.63
+   * - ``retry_valid[0]`` to ``retry_ready[0]``
+     - ``clkbuf_leaf_3_clk_regs/Y``
+     - 309.08, 266.56
+     - 42.52
+     - 25.51
+   * - ``retry_valid[1]``, ``[2]`` to ``retry_ready[1]``, ``[2]``
+     - a leaf buffer of each lane
+     - --
+     - 38.63
+     - 22.42, 22.53
+   * - ``sym_ready[0]`` to ``sym_valid[0]``, ``sym_data[31:0]``
+     - ``clkbuf_leaf_227_clk_regs/Y`` on the worst pair
+     - --
+     - 43.17, least 0.00
+     - 25.95, least 0.00
+   * - ``sym_ready[1]``, ``[2]`` to the lane's ``sym_valid`` and ``sym_data``
+     - a leaf buffer of each lane
+     - --
+     - 38.63 and 38.54, least 0.00
+     - 22.42 and 22.50, least 0.00
+   * - ``ring_out_valid``, ``ring_out_data`` to ``ring_in_valid``, ``ring_in_data``
+     - ``clkbuf_0_ring_clk/Y``
+     - --
+     - 3.28
+     - 2.07
 
-Three differences between the views and the routed block are larger than a
-few ps, and you must allow for each of them.
+The credit is taken on the worst output and the worst input of each pair.
+The symbol inputs' gated entry registers branch from the tree at the
+``clk`` pin itself, so a loop through them gets no credit (least 0.00). The
+figures come from ``views/loops.tcl`` on the final databases of the
+development build (flow run 21), at the comparison's point, and are the same
+for both grades within 0.1 ps.
 
-* ``write_timing_model`` sets the OCV derates aside, so a view is nominal.
-  With the constraints' OCV, the routed block needs 8 to 29 ps more setup and
-  7 to 22 ps more hold than the views give at SS, and 4 to 18 ps more setup
-  and 4 to 14 ps more hold at FF. Its outputs come 9 to 28 ps later at SS and
-  5 to 16 ps later at FF. The chip's own derates on the instance reach the
-  clock-to-output arcs, not the setup and hold constraints, so leave that
-  much margin at the inputs, or time the block flat from the netlist and
-  SPEF.
-* The model gives each output one clock-to-output, the latest. Use the
-  earliest columns for hold at the chip's registers that take the block's
-  outputs.
-* The setup arcs on ``rst_n`` and ``ring_rst_n`` (-258.9 and -79.8 ps at SS,
-  against 23.4 and 20.7 ps on the routed block) come from the one-period
-  bound on the resets. The bound ignores the clock latency, but the model
-  subtracts the latency from it all the same. These arcs check nothing that
-  the chip needs (see "Resets and test mode").
+Checking the views
+~~~~~~~~~~~~~~~~~~
 
-To compare a set of views with the routed block, time each corner in its own
-session, with and without the derates, and run the comparison::
+``make all`` runs ``views/check.py`` for both grades, both modes and every
+corner. It times the routed block flat with the constraints' OCV
+(``views/check_flat.tcl``, one session a mode and corner, by path ends) at
+the comparison's point (20 ps at every data and clock pin, the constraints'
+own output loads) and at every combination of 5, 42.5 and 80 ps and 0.72,
+23.4 and 46.08 fF, and reads the same figures from the views through a
+wrapper around one instance (``views/check_view.tcl``). It fails on any arc
+more than 1 ps optimistic or more than 5 ps pessimistic at any point, more
+than 1 ps off at the comparison's point, on any output without its latest
+and earliest arc, and on any port without an arc that the list above does
+not name. CHECK_RESULT
 
-    CORNER=SS OUT=build/port_timing_SS.tsv openroad -threads 4 -no_init -exit scripts/port_timing.tcl
-    CORNER=SS DERATES=0 OUT=build/port_timing_nominal_SS.tsv openroad -threads 4 -no_init -exit scripts/port_timing.tcl
-    python3 scripts/liberty_ports.py --views build/flow/views --routed 'build/port_timing_nominal_{corner}.tsv'
-
-``ODB`` and ``VIEWS`` select another database and views folder. The
-comparison lists every arc that differs by more than ``--tolerance`` (3 ps).
+``make views-trial`` times a small chip, one instance with a register of the
+chip's own on every port bit, at SS and FF in both modes, once with the
+views and once with the block's netlist and SPEF, with the chip's derate on
+its own cells only. TRIAL_RESULT
 
 Power
 -----
