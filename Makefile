@@ -38,7 +38,8 @@ include views/views.mk
 # RTL, bench and mutants, then the flow through global placement with both
 # grades' constraints
 ci: model-test function formal-mutants formal-mutants-bad ci-flow ci-grade-sdc check-slvt-bad check-floorplan-bad check-xprop check-bist-fault \
-	check-lef-pins-bad eco-function eco-check-bist-leg eco-check-bist-leg-old eco-check-bist-leg-bad eco-lef-compare-bad
+	check-lef-pins-bad eco-function eco-check-bist-leg eco-check-bist-leg-old eco-check-bist-leg-bad eco-lef-compare-bad \
+	views-check-case views-check-case-bad
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_JOBS)

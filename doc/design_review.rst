@@ -742,3 +742,62 @@ run table; flow run 19 is the development run and flow run 20 the clean run.
        figure; CI checks the grade's constraints before layout only.
      - ``runs/runs.rst`` rows of flow run 20 and sign-off runs 16 and 17;
        the CI command on a clean clone of a16f3e8 passed in 16 min 12 s
+
+Findings for the timing views (release 1.4)
+-------------------------------------------
+
+These came from the plan for release 1.4, which replaces the nominal
+Liberty views of both grades with views that carry the block's OCV. Flow
+run 21 is the development build of the run table. The clean run has not
+been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.4-1
+     - The views and their check assumed ideal edges, so a chip edge of 40
+       to 80 ps made every arc optimistic by as much as the OCV, and a check
+       at one point could not see it.
+     - high
+     - Setup and hold as tables over the clock and data transitions, and
+       clock-to-output over the clock transition and the load, from 5 to
+       80 ps and 0.72 to 46.08 fF, stated in the integration notes. The
+       check samples the comparison's point and the ends and middle of the
+       range.
+     - ``views-check`` on flow run 21, both grades, both modes, SS, TT and
+       FF: CHECK_COVER. ``views-trial`` fails on the ``clk`` pin's lumped
+       capacitance (run record "Release 1.4")
+   * - R1.4-2
+     - The reset arcs in ``func`` came from the one-period bound and would
+       have failed their own check, while no arc at all failed the rule that
+       every port has arcs.
+     - medium
+     - No arc on the resets in ``func``; ``views/ports_without_arcs.tsv``
+       names each port without an arc per mode with its reason, and the
+       check fails on any other and on a listed port that has the arc.
+     - ``views-check`` on flow run 21 (no reset arc in ``func``, both arcs in
+       ``shift``, list matched); the nominal views fail it
+   * - R1.4-3
+     - A view from ``func`` alone left ``scan_in``, ``scan_en``,
+       ``test_mode`` and the resets of scan test untimed.
+     - medium
+     - A pair of views per mode. ``scan_en`` and ``test_mode`` are timed in
+       ``shift`` against both clocks, each with its own case analysis
+       removed.
+     - ``views-check`` in ``shift`` on flow run 21 (test inputs within
+       0.11 ps, resets within 0.01 ps at TT and FF)
+   * - R1.4-4
+     - A loop that leaves the block and comes back in one cycle loses the
+       common part of the block's tree, which a per-arc check cannot see.
+     - low
+     - The integration notes give the common clock pin and the credit of
+       each interface pair, from the routed block.
+     - ``views-loops`` on flow run 21: ``axis_tvalid`` to ``axis_tready``
+       27.90 ps at SS, 16.63 ps at FF, the same for both grades
+

@@ -43,7 +43,7 @@ $(eval $(call ocv_views,$(GRADE_BUILD),$(GRADE_ENV)))
 eco-ocv-views: $(ECO_BUILD)/views/ocv/views.done
 grade-ocv-views: $(GRADE_BUILD)/views/ocv/views.done
 
-.PHONY: views-check views-check-bad views-trial views-loops
+.PHONY: views-check views-check-bad views-check-case views-check-case-bad views-trial views-loops
 
 # Each view against the routed block timed flat with the constraints' OCV,
 # at the comparison's point and over the stated range, for both grades, both
@@ -65,3 +65,33 @@ views-trial: eco-ocv-views grade-ocv-views
 views-loops: $(ECO_BUILD)/views/mahogany_tgp_FF.spef $(GRADE_BUILD)/views/mahogany_tgp_FF.spef
 	$(PYTHON) views/loops.py --grade "release 1.2" $(ECO_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
 	  --work build/views_loops --jobs 4 --threads 2
+
+# The check must fail on the released nominal views and on a view with one
+# arc moved by 2 ps, both against the flat tables of views-check
+VIEWS_CHECK_SS = --grade 1.2 --modes func --corners SS --flat '$(ECO_BUILD)/views/check/flat_{mode}_{corner}.tsv'
+views-check-bad: views-check
+	@mkdir -p build/checks
+	@$(call expect_failure,$(PYTHON) views/check.py $(VIEWS_CHECK_SS) --late '$(ECO_BUILD)/views/mahogany_tgp_{corner}.lib' \
+	  --early '$(ECO_BUILD)/views/mahogany_tgp_{corner}.lib' --out build/checks/views_nominal > build/checks/views_nominal.log,1)
+	$(PYTHON) views/move_arc.py $(ECO_BUILD)/views/ocv/mahogany_tgp_func_SS_late.lib build/checks/views_moved_late.lib \
+	  --pin 'sym_data[5]' --timing-type setup_rising --table rise_constraint
+	@$(call expect_failure,$(PYTHON) views/check.py $(VIEWS_CHECK_SS) --late build/checks/views_moved_late.lib \
+	  --early '$(ECO_BUILD)/views/ocv/mahogany_tgp_{mode}_{corner}_early.lib' --out build/checks/views_moved \
+	  > build/checks/views_moved.log,1)
+
+# The same on a small committed case, without a layout: the case passes, and
+# fails with one arc moved by 2 ps or a view missing
+VIEWS_CASE = --grade case --modes func --corners SS --flat tests/cases/views_check_func_SS_flat.tsv \
+	--sdc tests/cases/views_check_func.sdc --without-arcs tests/cases/views_check_ports_without_arcs.tsv
+views-check-case:
+	$(PYTHON) views/check.py $(VIEWS_CASE) --late tests/cases/views_check_func_SS_late.lib \
+	  --early tests/cases/views_check_func_SS_early.lib --out build/checks/views_case
+
+views-check-case-bad:
+	@mkdir -p build/checks
+	$(PYTHON) views/move_arc.py tests/cases/views_check_func_SS_late.lib build/checks/views_case_moved_late.lib \
+	  --pin 'sym_data[1]' --timing-type setup_rising --table rise_constraint
+	@$(call expect_failure,$(PYTHON) views/check.py $(VIEWS_CASE) --late build/checks/views_case_moved_late.lib \
+	  --early tests/cases/views_check_func_SS_early.lib --out build/checks/views_case_moved > build/checks/views_case_moved.log,1)
+	@$(call expect_failure,$(PYTHON) views/check.py $(VIEWS_CASE) --late tests/cases/no_such.lib \
+	  --early tests/cases/views_check_func_SS_early.lib --out build/checks/views_case_missing > build/checks/views_case_missing.log,2)

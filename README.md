@@ -65,6 +65,7 @@ named. `make signoff` and `make signoff-1g` run every check named here.
 | DRC and LVS | no class beyond a stock block's | DRC 0, LVS passed | DRC 0, LVS passed | sign-off runs 12, 16 |
 | Memory BIST on the final netlist | passes, fails with the faulty macro's flag | 13 cases passed | 13 cases passed | `eco-check-bist-fault-netlist`; `grade-checks` |
 | Scan shift through every chain | every chain shifts | 8 chains (963 to 964 flops, and 280 on `ring_clk`) | the same | `check-scan` in flow runs 17, 20 |
+| Timing views with the block's OCV, both modes, SS/TT/FF, 5 to 80 ps and 0.72 to 46.08 fF | within 1 ps optimistic, 5 ps pessimistic, 1 ps at the comparison's point | VIEWS_12 | VIEWS_1G | `views-check` in flow run 21 (development) |
 | Four-state run after reset | no control output unknown | RTL and netlist passed | netlist passed | `eco-check-xprop`; `grade-checks` |
 
 ## Using the repository
@@ -86,7 +87,7 @@ with an empty home folder, beside the grade's clean run, and passed.
 | `make ci` | The CI checks above |
 | `make signoff` | Release 1.2: release 1.1's frozen design from synthesis to GDS and its comparison with flow run 14, the BIST compare ECO on it, the views, the ECO configuration's whole sign-off and every project check. `SIGNOFF_RECORD=--record` renews its rows of `runs/signoff.csv` |
 | `make signoff-1g` | The 1.0 GHz grade: release 1.2 as `make signoff` builds it, the SLVT swap, GDS and views in `build/grade_1g/`, `signoff/mahogany_tgp_1g.toml`'s whole sign-off, and every project check on the grade, including the drop from `signoff/mahogany_tgp_1g_ir.toml` at eight offsets |
-| `make all` | The hand-off views of both grades (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) in `build/eco/views/` and `build/grade_1g/views/`, with the LEF checks, timing reports of both modes at SS, TT and FF, timing tables and the derated Liberty comparison |
+| `make all` | The hand-off views of both grades (GDS, LEF, netlist, SPEF per corner, SDC per mode, and the Liberty views with the block's OCV per mode and corner in `views/ocv/`) in `build/eco/views/` and `build/grade_1g/views/`, with the LEF checks, timing reports of both modes at SS, TT and FF, timing tables, the views' check against flat timing, the chip-level trial and the loop table |
 | `make grade-measure` | Release 1.2's database timed at 1.000 ns, into `runs/timing/grade_1g_measure.txt` |
 | `make checks`, `make eco-project-checks`, `make grade-project-checks` | The project checks of release 1.1, release 1.2 and the grade |
 | `make ir-offsets` | The whole bump-offset study on release 1.1's database |
@@ -100,7 +101,7 @@ when the content of its inputs changes, not their dates.
 
 - `signoff`, the sign-off command. It is the project's sign-off: only its
   SIGNOFF PASS signs a grade off.
-- Yosys with `read_slang`, sby with ABC, OpenROAD, Verilator, Icarus Verilog
+- Yosys with `read_slang`, sby with ABC, OpenROAD and its OpenSTA (`sta`), Verilator, Icarus Verilog
   and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in
   `$FLOW_HOME`. ImageMagick's `convert` for the pictures.
 - Python 3 (standard library only). Rumur for `make model` only.
@@ -124,11 +125,15 @@ when the content of its inputs changes, not their dates.
 
 Nothing stands in `signoff/pending`. Known weaknesses and checks not done:
 
-- The Liberty views carry no OCV derate. Flat timing with the constraints'
-  OCV needs 27.6 ps more setup at `sym_data[94]` and 23.6 ps more
-  clock-to-output at `axis_tdata[1]` at SS, and 17.9 and 13.5 ps at FF, in
-  both grades (flow runs 17 and 20); the integration notes give the
-  allowance per port group.
+- Release 1.4's timing views are developed but not released: the clean run
+  (`make signoff-1g` then `make all` from a fresh clone), the `--release`
+  runs and the tag are still to come, and the figures of the views come
+  from the development build (flow run 21). The chip-level trial fails
+  there: the `clk` pin's capacitance in the views is the whole port net
+  lumped, so a chip clock buffer is up to 3.4 ps slower into it than into
+  the routed net, which makes every `clk` port group 1.7 to 4.9 ps
+  optimistic at the chip (`views-trial`). The views' own check, which
+  drives the pins with ideal transitions, passes.
 - The grade's swap times on release 1.2's views' extraction and is greedy:
   118 of its 500 cells lie on paths that met 1.000 ns before it.
 - The grade's drop was judged at the sign-off offset and seven others; the
