@@ -766,12 +766,22 @@ wrapper around one instance (``views/check_view.tcl``). It fails on any arc
 more than 1 ps optimistic or more than 5 ps pessimistic at any point, more
 than 1 ps off at the comparison's point, on any output without its latest
 and earliest arc, and on any port without an arc that the list above does
-not name. CHECK_RESULT
+not name. On the development build (flow run 21) it passed for both grades,
+both modes and every corner, with no arc more than 0.17 ps optimistic or
+0.16 ps pessimistic anywhere in the range
+(``runs/timing/release_1_4_views_check.txt``).
 
 ``make views-trial`` times a small chip, one instance with a register of the
 chip's own on every port bit, at SS and FF in both modes, once with the
 views and once with the block's netlist and SPEF, with the chip's derate on
-its own cells only. TRIAL_RESULT
+its own cells only. On flow run 21 it fails: the ``clk`` port groups come
+out 1.7 to 4.9 ps optimistic with the views, because the view gives the
+``clk`` pin's whole port net (14.42 fF of pins and wire) as one lump, which
+a chip clock buffer drives about 3.4 ps more slowly than the routed net. Until
+the views carry that load as a driver sees it, allow 5 ps at SS and 3 ps at
+FF on input setup and output hold of the ``clk`` groups, and 1 ps on the
+``ring_clk`` groups, or time the clock pins' nets flat (run record "Release
+1.4").
 
 Power
 -----

@@ -235,6 +235,21 @@ estimate.
      - 0
      - 19,505
      - Release 1.3: the 1.0 GHz grade
+   * - 21
+     - 9821aa4 (``make eco-views grade-views``, development build)
+     - both grades rebuilt from synthesis in a fresh clone, 3 h 46 min:
+       release 1.1's final database equal to flow run 14's digest, release
+       1.2's ECO, the SLVT swap, GDS and views; then the timing views with
+       OCV, their check, the chip-level trial and the loop table from the
+       working tree (run record "Release 1.4"). The digests of both final
+       databases in ``runs/frozen/`` come from this run
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.4: timing views with the block's OCV
 
 Sign-off runs
 -------------

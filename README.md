@@ -65,7 +65,7 @@ named. `make signoff` and `make signoff-1g` run every check named here.
 | DRC and LVS | no class beyond a stock block's | DRC 0, LVS passed | DRC 0, LVS passed | sign-off runs 12, 16 |
 | Memory BIST on the final netlist | passes, fails with the faulty macro's flag | 13 cases passed | 13 cases passed | `eco-check-bist-fault-netlist`; `grade-checks` |
 | Scan shift through every chain | every chain shifts | 8 chains (963 to 964 flops, and 280 on `ring_clk`) | the same | `check-scan` in flow runs 17, 20 |
-| Timing views with the block's OCV, both modes, SS/TT/FF, 5 to 80 ps and 0.72 to 46.08 fF | within 1 ps optimistic, 5 ps pessimistic, 1 ps at the comparison's point | VIEWS_12 | VIEWS_1G | `views-check` in flow run 21 (development) |
+| Timing views with the block's OCV, both modes, SS/TT/FF, 5 to 80 ps and 0.72 to 46.08 fF | within 1 ps optimistic, 5 ps pessimistic, 1 ps at the comparison's point | passed, worst 0.13 ps optimistic and 0.16 ps pessimistic | passed, worst 0.17 ps optimistic and 0.16 ps pessimistic | `views-check` in flow run 21 (development) |
 | Four-state run after reset | no control output unknown | RTL and netlist passed | netlist passed | `eco-check-xprop`; `grade-checks` |
 
 ## Using the repository
@@ -118,7 +118,7 @@ when the content of its inputs changes, not their dates.
 - `doc/protocol_models.rst`: the Murphi models and their findings.
 - `runs/runs.rst`: every flow and sign-off run, and the run records of each
   release (`runs/08_release_1_1.rst`, `runs/09_release_1_2.rst`,
-  `runs/10_release_1_3.rst`), with report excerpts in `runs/signoff/` and
+  `runs/10_release_1_3.rst`, `runs/11_release_1_4.rst`), with report excerpts in `runs/signoff/` and
   `runs/timing/`.
 
 ## Open items
