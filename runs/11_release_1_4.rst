@@ -238,8 +238,8 @@ wire, as one lump, and the chip's BUFx12f is 23.03 ps into that lump but
 19.60 ps into the routed net, whose resistance hides part of the wire. On
 the earliest path to ``axis_tvalid`` the block's own arc agreed to 0.01 ps
 (421.17 ps with the view, 421.16 ps flat), so the whole difference is the
-chip's driver. The views' check cannot see it, because it drives the pins
-with ideal transitions. The fix is for the next run: the clock pins'
+chip's driver. The views' check cannot see it, because it sets the pins' transitions
+directly, without a driver. The fix is for the next run: the clock pins'
 capacitance as the load that a chip driver sees through the port wire, or
 the port wire's delay in the arcs, then the trial again.
 

@@ -85,8 +85,8 @@ with an empty home folder, beside the grade's clean run, and passed.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI checks above |
-| `make signoff` | Release 1.2: release 1.1's frozen design from synthesis to GDS and its comparison with flow run 14, the BIST compare ECO on it, the views, the ECO configuration's whole sign-off and every project check. `SIGNOFF_RECORD=--record` renews its rows of `runs/signoff.csv` |
-| `make signoff-1g` | The 1.0 GHz grade: release 1.2 as `make signoff` builds it, the SLVT swap, GDS and views in `build/grade_1g/`, `signoff/mahogany_tgp_1g.toml`'s whole sign-off, and every project check on the grade, including the drop from `signoff/mahogany_tgp_1g_ir.toml` at eight offsets |
+| `make signoff` | Release 1.2: release 1.1's frozen design from synthesis to GDS and its comparison with flow run 14, the BIST compare ECO on it and the comparison of its database with release 1.2's digest, the views, the ECO configuration's whole sign-off and every project check. `SIGNOFF_RECORD=--record` renews its rows of `runs/signoff.csv` |
+| `make signoff-1g` | The 1.0 GHz grade: release 1.2 as `make signoff` builds it, the SLVT swap, GDS and views in `build/grade_1g/`, both databases compared with their released digests, `signoff/mahogany_tgp_1g.toml`'s whole sign-off, and every project check on the grade, including the drop from `signoff/mahogany_tgp_1g_ir.toml` at eight offsets |
 | `make all` | The hand-off views of both grades (GDS, LEF, netlist, SPEF per corner, SDC per mode, and the Liberty views with the block's OCV per mode and corner in `views/ocv/`) in `build/eco/views/` and `build/grade_1g/views/`, with the LEF checks, timing reports of both modes at SS, TT and FF, timing tables, the views' check against flat timing, the chip-level trial and the loop table |
 | `make grade-measure` | Release 1.2's database timed at 1.000 ns, into `runs/timing/grade_1g_measure.txt` |
 | `make checks`, `make eco-project-checks`, `make grade-project-checks` | The project checks of release 1.1, release 1.2 and the grade |
@@ -132,8 +132,8 @@ Nothing stands in `signoff/pending`. Known weaknesses and checks not done:
   there: the `clk` pin's capacitance in the views is the whole port net
   lumped, so a chip clock buffer is up to 3.4 ps slower into it than into
   the routed net, which makes every `clk` port group 1.7 to 4.9 ps
-  optimistic at the chip (`views-trial`). The views' own check, which
-  drives the pins with ideal transitions, passes.
+  optimistic at the chip (`views-trial`). The views' own check, which sets
+  the pins' transitions directly without a chip driver, passes.
 - The grade's swap times on release 1.2's views' extraction and is greedy:
   118 of its 500 cells lie on paths that met 1.000 ns before it.
 - The grade's drop was judged at the sign-off offset and seven others; the
