@@ -283,4 +283,10 @@ What failed or went unchecked
   OpenSTA's own reconvergence credit on a path through a chip.
 * A ``scan_en`` launched on ``clk`` into ``ring_clk`` registers is bound by
   the crossing rule, which no view arc expresses (75 ps at SS).
+* The check compares no output transition table and no pin capacitance.
+  It shares two methods with the measuring script, the mended clock-gate
+  library and the timing of ``scan_en`` and ``test_mode`` from a zero delay
+  on one clock at a time, so an error in either would not show. Its small
+  committed case has a synthetic flat table and does not exercise the flat
+  side.
 

@@ -79,8 +79,9 @@ bench, the mutant proofs, the flow through global placement with
 `signoff run --early` on the placed database for both grades' constraints,
 the bad inputs of the project's checks, the four-state and BIST-fault
 simulations on the RTL, the patched RTL's bench and the BIST-leg faults. It
-runs no layout. It took 16 minutes 12 seconds on a clean clone of a16f3e8
-with an empty home folder, beside the grade's clean run, and passed.
+runs no layout. It took 19 minutes 19 seconds on a clean clone of 88cf91d
+with an empty home folder, beside the measuring and checking sessions of
+release 1.4, and passed.
 
 | Command | What it does |
 |---|---|
