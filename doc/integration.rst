@@ -543,10 +543,11 @@ with the 4 ns budget of the ring ports.
 
 When one instance's ring outputs feed the next instance directly, the data
 leaves at the earliest 95.0 ps after the ``ring_clk`` edge at the sending pin
-(FF, with OCV) and must be held 29.5 ps after the edge at the receiving pin
-("Timing at the ports"). The receiving instance's ``ring_clk`` may therefore
+(FF, with OCV, ideal edges, flow run 13) and must be held 29.5 ps after the
+edge at the receiving pin. The receiving instance's ``ring_clk`` may therefore
 reach it up to 65 ps after the sending one's, plus the wire delay between
-them. Setup leaves nearly the whole 10 ns period.
+them. Take the figures for your edges and loads from the views ("Timing at
+the ports"). Setup leaves nearly the whole 10 ns period.
 
 Resets and test mode
 --------------------
