@@ -59,10 +59,12 @@ module mtgp_sram_256x128 (
         .rd_out  (rdata)
     );
 
-    // Compare the read data with the word being written, which carries the same
-    // background. Where the March value on the data line differs from the one
-    // expected back, every bit of the comparison is inverted.
-    assign difference = rdata ^ macro_wdata;
+    // Compare the read data with the wrapper's own test word, taken ahead of the
+    // write-port select, so that a fault on the select's test leg is seen and the
+    // functional write data have no path into the fail flag. Where the March value
+    // on the data line differs from the one expected back, every bit of the
+    // comparison is inverted.
+    assign difference = rdata ^ test_word;
     assign mismatch   = (bist_data ^ bist_expect) ? ~&difference : |difference;
 
     // The flag has no reset so that it survives the lane reset held during a run.

@@ -404,6 +404,9 @@ endfunction
 
 `include "mtgp_tb_scenarios.sv"
 
+// Directed cases that a run adds after its scenario, kept in a file of their own
+`include "mtgp_tb_added.sv"
+
 initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -437,5 +440,6 @@ initial begin
         "adapt": run_adapt();
         default: mtgp_log::fail($sformatf("unknown run %s", test));
     endcase
+    run_added(test);
     finish_run();
 end

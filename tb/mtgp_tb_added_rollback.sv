@@ -1,0 +1,4 @@
+// Rollback error-count cases
+
+task automatic added_rollback();
+endtask
