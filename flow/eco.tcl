@@ -65,10 +65,11 @@ report_stage 7_eco_extracted
 # Repair setup to a margin (in ps), because this session times the nets that
 # the repair changes on placement estimates and pin swaps on the extraction
 # from before them. The check step after the route gives the real figure. The
-# margin is derived in the run record of release 1.1.
+# margin is derived in the run record of release 1.1. OpenSTA gives slacks in
+# seconds.
 set setup_margin 20
-set setup_misses [expr {[sta::worst_slack_cmd max] < $setup_margin}]
-set hold_misses [expr {[sta::worst_slack_cmd min] < 0}]
+set setup_misses [expr {1e12 * [sta::worst_slack_cmd max] < $setup_margin}]
+set hold_misses [expr {1e12 * [sta::worst_slack_cmd min] < 0}]
 
 # Take each input port's hold and setup slack from the port sessions, which
 # load one corner each as sign-off does. The margins (in ps, the library's
