@@ -39,10 +39,10 @@ grade-reports: $(GRADE_REPORTS)/excerpt.txt
 
 # Release 1.2's final database timed at 1.000 ns at every corner, with every
 # failing endpoint and the cells of its path, and the table of the run record
-grade-measure: $(ECO_VIEWS)/mahogany_tgp_FF.spef
+grade-measure: $(VIEWS)/mahogany_tgp_FF.spef
 	@mkdir -p $(GRADE_MEASURE)
 	for corner in SS TT FF; do \
-	  GRADE_START=$(ECO_BUILD) GRADE_MEASURE=$(GRADE_MEASURE) GRADE_SDC=constraints/func_1g.sdc CORNER=$$corner \
+	  GRADE_START=$(FLOW_BUILD) GRADE_MEASURE=$(GRADE_MEASURE) GRADE_SDC=constraints/func_1g.sdc CORNER=$$corner \
 	    $(REPORT_OPENROAD) -log $(GRADE_MEASURE)/measure_$$corner.log grade/measure.tcl || exit 1; \
 	done
 	$(PYTHON) grade/measure_table.py $(GRADE_MEASURE) --swap $(GRADE_BUILD)/swap.txt --final $(GRADE_BUILD)/final.odb \
@@ -50,7 +50,7 @@ grade-measure: $(ECO_VIEWS)/mahogany_tgp_FF.spef
 
 # Release 1.2's design file with clk at 1.000 ns, so that the bench and the
 # workload run at the grade's clock, and the grade's own flow and constraints
-$(GRADE_BUILD)/design.json: $(ECO_BUILD)/design.json
+$(GRADE_BUILD)/design.json: $(DESIGN_JSON)
 	@mkdir -p $(GRADE_BUILD)
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; \
@@ -60,16 +60,16 @@ $(GRADE_BUILD)/design.json: $(ECO_BUILD)/design.json
 	mv $@.new $@
 
 # Swap in place on release 1.2's final database, timed on its extraction
-$(GRADE_BUILD)/swap.hash: $(ECO_BUILD)/final.odb $(ECO_VIEWS)/mahogany_tgp_SS.spef $(ECO_VIEWS)/mahogany_tgp_FF.spef FORCE
+$(GRADE_BUILD)/swap.hash: $(FLOW_BUILD)/final.odb $(VIEWS)/mahogany_tgp_SS.spef $(VIEWS)/mahogany_tgp_FF.spef FORCE
 	@mkdir -p $(GRADE_BUILD)
-	@sha256sum $(ECO_BUILD)/final.odb $(ECO_VIEWS)/mahogany_tgp_SS.spef $(ECO_VIEWS)/mahogany_tgp_FF.spef grade/swap.tcl \
+	@sha256sum $(FLOW_BUILD)/final.odb $(VIEWS)/mahogany_tgp_SS.spef $(VIEWS)/mahogany_tgp_FF.spef grade/swap.tcl \
 	  flow/setup.tcl constraints/func_1g.sdc > $@.new
 	@echo "goal $(GRADE_SETUP_GOAL_PS) guard $(GRADE_HOLD_GUARD_PS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade: inputs of the swap changed"; fi
 
 $(GRADE_BUILD)/final.odb: $(GRADE_BUILD)/swap.hash
 	rm -f $@
-	GRADE_START=$(ECO_BUILD) GRADE_BUILD=$(GRADE_BUILD) GRADE_SDC=constraints/func_1g.sdc \
+	GRADE_START=$(FLOW_BUILD) GRADE_BUILD=$(GRADE_BUILD) GRADE_SDC=constraints/func_1g.sdc \
 	  GRADE_SETUP_GOAL_PS=$(GRADE_SETUP_GOAL_PS) GRADE_HOLD_GUARD_PS=$(GRADE_HOLD_GUARD_PS) \
 	  $(OPENROAD) -log $(GRADE_BUILD)/swap.log grade/swap.tcl || { rm -f $@; exit 1; }
 	@grep '^grade swap:' $(GRADE_BUILD)/swap.log | tail -n 3
@@ -169,8 +169,8 @@ $(GRADE_DERATED)/comparison.txt: $(GRADE_DERATED)/mahogany_tgp_SS.lib $(GRADE_DE
 
 # Every pin of the grade's LEF matches release 1.2's, and every M9 strap is a
 # supply pin open from above
-grade-lef-compare: $(ECO_VIEWS)/mahogany_tgp.lef $(GRADE_VIEWS)/mahogany_tgp.lef
-	python3 scripts/compare_lef_pins.py $(ECO_VIEWS)/mahogany_tgp.lef $(GRADE_VIEWS)/mahogany_tgp.lef
+grade-lef-compare: $(VIEWS)/mahogany_tgp.lef $(GRADE_VIEWS)/mahogany_tgp.lef
+	python3 scripts/compare_lef_pins.py $(VIEWS)/mahogany_tgp.lef $(GRADE_VIEWS)/mahogany_tgp.lef
 
 grade-check-lef-pins: $(GRADE_VIEWS)/mahogany_tgp.lef
 	$(PYTHON) scripts/check_lef_pins.py $<
@@ -217,7 +217,7 @@ grade-project-checks:
 # swap, the grade's views, its sign-off run and every project check on it.
 # The checks run even when the command fails, and the target fails when
 # either does.
-signoff-1g: check-frozen eco-synth eco-gds check-release-1-2 eco-views grade-design grade-gds check-release-1-3 grade-views
+signoff-1g: flow-gds flow-views grade-design grade-gds grade-views
 	@status=0; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff_1g.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory grade-project-checks BIST_JOBS=4 || status=1; \

@@ -5,7 +5,7 @@
 # the extraction of release 1.2 stand, and no cell is added.
 source flow/setup.tcl
 
-set start [expr {[info exists ::env(GRADE_START)] ? $::env(GRADE_START) : "build/eco"}]
+set start [expr {[info exists ::env(GRADE_START)] ? $::env(GRADE_START) : "build/flow"}]
 set grade_dir [expr {[info exists ::env(GRADE_BUILD)] ? $::env(GRADE_BUILD) : "build/grade_1g"}]
 set sdc [expr {[info exists ::env(GRADE_SDC)] ? $::env(GRADE_SDC) : "constraints/func_1g.sdc"}]
 file mkdir $grade_dir

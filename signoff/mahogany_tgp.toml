@@ -12,6 +12,14 @@ synth = "build/flow/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 
+# Release 1.2's floorplan and grid, rebuilt from its commit, is the start.
+# The new layout keeps its outline, ports and pins, so that it drops into
+# the same site on the chip.
+[frozen]
+start = "build/released/flow/3_pdn.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "new layout of the repaired RTL in release 1.2's outline and pins"
+
 # Kit macros, simulated with the project's own models, which can hold a stuck-at fault
 [[macro]]
 name = "fakeram_256x128"

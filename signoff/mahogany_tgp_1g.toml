@@ -9,14 +9,14 @@ patience = 4
 final = "build/grade_1g/final"
 
 [files]
-synth = "build/eco/synth/1_synth.v"
+synth = "build/flow/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 
 # Release 1.2's final database is the start. The swap changes masters only, so
 # every cell keeps its place and every wire stays as routed.
 [frozen]
-start = "build/eco/final.odb"
+start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 reason = "threshold swap in place on release 1.2's routed database"

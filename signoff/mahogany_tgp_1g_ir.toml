@@ -13,7 +13,7 @@ cells = 100000
 final = "build/grade_1g/final"
 
 [files]
-synth = "build/eco/synth/1_synth.v"
+synth = "build/flow/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 

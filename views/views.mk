@@ -6,7 +6,7 @@ VIEW_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit
 DIE_AREA_UM2 = 32811.35
 VIEW_SESSIONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
-.PHONY: eco-ocv-views grade-ocv-views
+.PHONY: flow-ocv-views grade-ocv-views
 
 # Views of one grade: each mode and corner timed flat in a session of its
 # own, six sessions side by side, then a pair of Liberty files from each.
@@ -37,10 +37,10 @@ $(1)/views/ocv/views.done: $(1)/views/ocv/views.hash
 	touch $$@
 endef
 
-$(eval $(call ocv_views,$(ECO_BUILD),))
+$(eval $(call ocv_views,$(FLOW_BUILD),))
 $(eval $(call ocv_views,$(GRADE_BUILD),$(GRADE_ENV)))
 
-eco-ocv-views: $(ECO_BUILD)/views/ocv/views.done
+flow-ocv-views: $(FLOW_BUILD)/views/ocv/views.done
 grade-ocv-views: $(GRADE_BUILD)/views/ocv/views.done
 
 .PHONY: views-check views-check-bad views-check-case views-check-case-bad views-trial views-loops
@@ -48,35 +48,35 @@ grade-ocv-views: $(GRADE_BUILD)/views/ocv/views.done
 # Each view against the routed block timed flat with the constraints' OCV,
 # at the comparison's point and over the stated range, for both grades, both
 # modes and every corner
-views-check: eco-ocv-views grade-ocv-views
-	$(PYTHON) views/check.py --grade 1.2 --views $(ECO_BUILD)/views/ocv --database $(ECO_BUILD)/final.odb \
-	  --out $(ECO_BUILD)/views/check --jobs 6
+views-check: flow-ocv-views grade-ocv-views
+	$(PYTHON) views/check.py --grade 1.2 --views $(FLOW_BUILD)/views/ocv --database $(FLOW_BUILD)/final.odb \
+	  --out $(FLOW_BUILD)/views/check --jobs 6
 	$(PYTHON) views/check.py --grade 1g --views $(GRADE_BUILD)/views/ocv --database $(GRADE_BUILD)/final.odb \
 	  --sdc 'constraints/{mode}_1g.sdc' --flavours "LVT SLVT" --out $(GRADE_BUILD)/views/check --jobs 6
 
 # A chip with a register of its own on every port group, timed at SS and FF
 # in both modes with the views and with the block's netlist and extraction
-views-trial: eco-ocv-views grade-ocv-views
-	$(PYTHON) views/trial.py --grade "release 1.2" $(ECO_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
+views-trial: flow-ocv-views grade-ocv-views
+	$(PYTHON) views/trial.py --grade "release 1.2" $(FLOW_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
 	  --work build/views_trial --jobs 4 --threads 2
 
 # The common clock insertion of each interface pair that can close a loop
 # through the chip in one cycle
-views-loops: $(ECO_BUILD)/views/mahogany_tgp_FF.spef $(GRADE_BUILD)/views/mahogany_tgp_FF.spef
-	$(PYTHON) views/loops.py --grade "release 1.2" $(ECO_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
+views-loops: $(FLOW_BUILD)/views/mahogany_tgp_FF.spef $(GRADE_BUILD)/views/mahogany_tgp_FF.spef
+	$(PYTHON) views/loops.py --grade "release 1.2" $(FLOW_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
 	  --work build/views_loops --jobs 4 --threads 2
 
 # The check must fail on the released nominal views and on a view with one
 # arc moved by 2 ps, both against the flat tables of views-check
-VIEWS_CHECK_SS = --grade 1.2 --modes func --corners SS --flat '$(ECO_BUILD)/views/check/flat_{mode}_{corner}.tsv'
+VIEWS_CHECK_SS = --grade 1.2 --modes func --corners SS --flat '$(FLOW_BUILD)/views/check/flat_{mode}_{corner}.tsv'
 views-check-bad: views-check
 	@mkdir -p build/checks
-	@$(call expect_failure,$(PYTHON) views/check.py $(VIEWS_CHECK_SS) --late '$(ECO_BUILD)/views/mahogany_tgp_{corner}.lib' \
-	  --early '$(ECO_BUILD)/views/mahogany_tgp_{corner}.lib' --out build/checks/views_nominal > build/checks/views_nominal.log,1)
-	$(PYTHON) views/move_arc.py $(ECO_BUILD)/views/ocv/mahogany_tgp_func_SS_late.lib build/checks/views_moved_late.lib \
+	@$(call expect_failure,$(PYTHON) views/check.py $(VIEWS_CHECK_SS) --late '$(FLOW_BUILD)/views/mahogany_tgp_{corner}.lib' \
+	  --early '$(FLOW_BUILD)/views/mahogany_tgp_{corner}.lib' --out build/checks/views_nominal > build/checks/views_nominal.log,1)
+	$(PYTHON) views/move_arc.py $(FLOW_BUILD)/views/ocv/mahogany_tgp_func_SS_late.lib build/checks/views_moved_late.lib \
 	  --pin 'sym_data[5]' --timing-type setup_rising --table rise_constraint
 	@$(call expect_failure,$(PYTHON) views/check.py $(VIEWS_CHECK_SS) --late build/checks/views_moved_late.lib \
-	  --early '$(ECO_BUILD)/views/ocv/mahogany_tgp_{mode}_{corner}_early.lib' --out build/checks/views_moved \
+	  --early '$(FLOW_BUILD)/views/ocv/mahogany_tgp_{mode}_{corner}_early.lib' --out build/checks/views_moved \
 	  > build/checks/views_moved.log,1)
 
 # The same on a small committed case, without a layout: the case passes, and
