@@ -62,7 +62,8 @@ module mtgp_symbol_input (
     logic        stray_data;
     logic        cut_load;
     logic        store_data;
-    logic        error_q;
+    logic        error_now;
+    logic [4:0]  error_q;
 
     // accept words
     assign push = sym_valid && ready_q;
@@ -215,15 +216,21 @@ module mtgp_symbol_input (
     end
 
     // Only one error can arise per cycle, since a symbol is presented only once a cut load is cleared.
+    assign error_now = (present && !discard_q && kind == KIND_HEADER && load_active_q)
+                       || stray_data || cut_load || (take && head_symbol && bad_symbol);
+
+    // Hold each error for the five cycles from a symbol's issue to its superblock decision in
+    // mtgp_superblock_control. A rollback in that time discards the word, so its error is dropped.
     always_ff @(posedge clk) begin
-        if (rst)
-            error_q <= 1'b0;
+        if (rst || rollback)
+            error_q <= '0;
         else
-            error_q <= !rollback && ((present && !discard_q && kind == KIND_HEADER && load_active_q)
-                                     || stray_data || cut_load || (take && head_symbol && bad_symbol));
+            error_q <= {error_q[3:0], error_now};
     end
 
-    assign proto_error = error_q;
-    assign holding     = present || load_active_q;
+    assign proto_error = error_q[4];
+
+    // Report a held error as input still held, so that a BIST start cannot reset it away uncounted.
+    assign holding = present || load_active_q || error_q != '0;
 
 endmodule
