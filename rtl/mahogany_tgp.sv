@@ -89,6 +89,7 @@ module mahogany_tgp #(
 
     // memory BIST
     logic                bist_start;
+    logic                input_hold;
     logic                bist_running;
     logic                bist_done;
     logic                bist_failed;
@@ -191,6 +192,7 @@ module mahogany_tgp #(
         .proto_error         (proto_error),
         .obu_event           (obu_event),
         .bist_start          (bist_start),
+        .input_hold          (input_hold),
         .bist_running        (bist_running),
         .bist_done           (bist_done),
         .bist_failed         (bist_failed),
@@ -229,6 +231,7 @@ module mahogany_tgp #(
             .retry_valid       (retry_valid[k]),
             .retry_ready       (retry_ready[k]),
             .retry_data        (retry_data[16*k +: 16]),
+            .input_hold        (input_hold),
             .settings_valid    (settings_valid),
             .tile_budget       (tile_budget[11*k +: 11]),
             .frame_mtu         (frame_mtu),

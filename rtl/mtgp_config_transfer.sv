@@ -45,6 +45,7 @@ module mtgp_config_transfer #(
     input  logic [LANES-1:0]     proto_error,
     input  logic                 obu_event,
     output logic                 bist_start,
+    output logic                 input_hold,
     input  logic                 bist_running,
     input  logic                 bist_done,
     input  logic                 bist_failed,
@@ -90,7 +91,11 @@ module mtgp_config_transfer #(
     logic                   idle;
     logic                   bist_accept;
     logic                   bist_start_q;
+    logic [1:0]             start_wait_q;
+    logic                   decide;
+    logic                   input_hold_q;
     logic                   fresh_q;
+    logic                   commands_q;
     logic                   request;
     logic [2:0]             tile_bits;
     frame_state_t           frame_state_q;
@@ -166,18 +171,21 @@ module mtgp_config_transfer #(
     // take a bundle behind the synchronized request
     assign request       = send_req_core & ~send_ack_core_q;
     assign capture       = request & fresh_q;
-    assign command_start = capture & send_hold_q[1];
-    assign command_clear = capture & send_hold_q[0];
+    assign command_start = capture & commands_q & send_hold_q[1];
+    assign command_clear = capture & commands_q & send_hold_q[0];
 
-    // Acknowledge, but do not take, a request that was already up when the core left
-    // reset. Its bundle may predate register writes made during the reset, and it may
-    // repeat a BIST start that was served. The ring side then sends a fresh bundle,
-    // because settings_valid is low.
+    // Acknowledge, but do not take, the first request after a core reset. Its bundle can
+    // predate a write served during the reset and still arrive after the release. The ring
+    // side then sends a fresh bundle, because settings_valid is low. Ignore the BIST start
+    // and clear of that one too, so that no request served before the release acts after it.
     always_ff @(posedge clk) begin
-        if (core_rst)
-            fresh_q <= 1'b0;
-        else if (!send_req_core)
-            fresh_q <= 1'b1;
+        if (core_rst) begin
+            fresh_q    <= 1'b0;
+            commands_q <= 1'b0;
+        end else if (request) begin
+            fresh_q    <= 1'b1;
+            commands_q <= fresh_q;
+        end
     end
 
     // acknowledge until the request drops
@@ -210,16 +218,33 @@ module mtgp_config_transfer #(
             settings_valid <= 1'b1;
     end
 
+    // Close every lane's input when a start arrives, and decide two cycles later, once
+    // lane_busy shows every word taken before sym_ready fell. At a refusal the inputs open
+    // again. Otherwise they stay closed for the cycle after the decision, and from the next
+    // one bist_running holds the lanes in reset.
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            start_wait_q <= 2'b00;
+            input_hold_q <= 1'b0;
+        end else begin
+            start_wait_q <= {start_wait_q[0], command_start};
+            input_hold_q <= command_start | start_wait_q[0] | bist_accept;
+        end
+    end
+
+    assign decide     = start_wait_q[1];
+    assign input_hold = input_hold_q;
+
     // decide on a BIST start
     assign idle        = ~|lane_busy & packetizer_empty & ~bist_running & ~bist_start_q;
-    assign bist_accept = command_start & idle;
+    assign bist_accept = decide & idle;
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
             refused_q    <= 1'b0;
             bist_start_q <= 1'b0;
         end else begin
-            refused_q    <= (refused_q & ~command_clear) | (command_start & ~idle);
+            refused_q    <= (refused_q & ~command_clear) | (decide & ~idle);
             bist_start_q <= bist_accept;
         end
     end

@@ -12,6 +12,7 @@ module mtgp_lane (
     input  logic        retry_ready,
     output logic [15:0] retry_data,
 
+    input  logic        input_hold,
     input  logic        settings_valid,
     input  logic [10:0] tile_budget,
     input  logic [10:0] frame_mtu,
@@ -50,6 +51,7 @@ module mtgp_lane (
 );
 
     logic         input_open;
+    logic         symbols_open;
     logic         rollback;
     logic         commit;
     logic         take;
@@ -127,6 +129,9 @@ module mtgp_lane (
     logic         control_busy;
     logic         seen_q;
 
+    // close the input while the core decides on a BIST start
+    assign symbols_open = input_open && !input_hold;
+
     // take words from mode decision
     mtgp_symbol_input u_symbol_input (
         .clk            (clk),
@@ -135,7 +140,7 @@ module mtgp_lane (
         .sym_valid      (sym_valid),
         .sym_ready      (sym_ready),
         .sym_data       (sym_data),
-        .input_open     (input_open),
+        .input_open     (symbols_open),
         .rollback       (rollback),
         .tile_closed    (tile_done),
         .head_symbol    (head_symbol),
