@@ -581,10 +581,12 @@ Software starts memory BIST over the ring while the core is idle: write 1 to
 ``CONTROL`` (0x01), then read ``STATUS`` (0x02) until bit 0 (running) has been
 seen and then until bit 1 (done) is set. Bit 2 is set when a macro failed, and
 ``BIST_FAIL`` (0x03) names the macros, bit 3k + 0, 1 and 2 for lane k's even
-bank, odd bank and tile buffer. A start while the core is busy is refused and
-sets ``STATUS`` bit 3, which a write of 2 to ``CONTROL`` clears. After BIST the
-core is in its post-reset state with its settings kept, so load every table
-again before coding.
+bank, odd bank and tile buffer. A start while the core is not idle (Interface
+document, "Memory BIST") is refused and sets ``STATUS`` bit 3, which a write of
+2 to ``CONTROL`` clears. Every lane's ``sym_ready`` is low for two cycles while
+the core decides on a start. After BIST the core is in its post-reset state,
+its first frame takes the settings in the ring registers, and every table must
+be loaded again before coding.
 
 BIST runs March C- over all nine macros in lockstep, once for each of eight
 data backgrounds (a solid one and seven stripes of the bit index), so that a

@@ -99,9 +99,10 @@ superblock-last bit is taken as both.
 A symbol word with an alphabet size of 1 (``n - 1`` = 0), or a value not less
 than the alphabet size, is a protocol error. The lane codes it as if it were
 ``n - 1`` = 1 and ``s`` = 0 and counts it as an error in ``LANE_STATUS`` when it
-is coded (again if it is resent). A load header inside a load, a symbol inside
-a load, and a data word without a header each count once. Words discarded after
-a rollback are not checked.
+is coded (again if it is resent). A protocol-error symbol that the lane
+discards past the limit is counted too. A load header inside a load, a symbol
+inside a load, and a data word without a header each count once. Words
+discarded after a rollback are not checked.
 
 Retry words
 -----------
@@ -352,15 +353,19 @@ Address     Name               Type   Reset     Contents
                                                 wrapping
 ==========  =================  =====  ========  =====================================
 
-The read-only registers of the core (``STATUS`` bits 0 to 2 and 4,
+The read-only registers of the core (``STATUS`` bits 0 to 4,
 ``BIST_FAIL``, ``RETRY_COUNT``, ``LANE_STATUS`` and ``OBU_COUNT``) are copies
 that the ring domain refreshes from the core at least every 64 ``ring_clk``
 cycles, so a read may return a value that is that old. After a ring reset the
-copies read zero until their first refresh.
+copies read zero until their first refresh, except ``STATUS`` bit 4, which
+follows the core within three ``ring_clk`` cycles.
 
 Settings reach the core by a handshake after every write, and are applied at
-the boundaries given above. A write never changes the settings of a tile or
-frame in progress.
+the boundaries given above. A write reaches the core within nine ``ring_clk``
+cycles of the edge that samples its data word while the core is out of reset
+and has loaded its settings (``STATUS`` bit 4 clear), and a boundary within
+that time takes the old or the new value. A write never
+changes the settings of a tile or frame in progress.
 
 Memory BIST
 -----------
@@ -374,14 +379,19 @@ is seen. The 64-bit tile buffers have no index bit 6, so background 7 repeats
 the solid one for them.
 The core starts it only when it is idle: no lane has accepted a word since its
 last tile was sent (table loads included), every lane's input buffer is empty,
-and the packetizer has nothing to send. Otherwise the start is refused,
-``BIST_REFUSED`` is set and nothing else changes. While BIST runs, ``sym_ready``
-is low. When it ends, ``STATUS`` bit 1 (and bit 2 on a failure) and
-``BIST_FAIL`` give the result, and the core returns to its state after a reset,
-with its settings kept. The lanes' tile counts (retry word bits 15:10) restart
-at zero, while ``RETRY_COUNT``, ``LANE_STATUS`` and ``OBU_COUNT``, which count
-since the core reset, go on from their values before BIST. Every table must
-then be loaded again before use.
+the packetizer has nothing to send, and no BIST run is in progress. Otherwise
+the start is refused (a start written during a run too), ``BIST_REFUSED`` is
+set and nothing else changes. When a start reaches the core, ``sym_ready`` of
+every lane is low for two cycles while the core decides, and a word taken
+before it fell counts as accepted. After a refusal ``sym_ready`` follows its
+usual rules again. While BIST runs, ``sym_ready`` is low. When it
+ends, ``STATUS`` bit 1 (and bit 2 on a failure) and ``BIST_FAIL`` give the
+result, and the core returns to its state after a reset. The first frame after
+BIST takes its settings from the ring registers, as at any frame boundary. The
+lanes' tile counts (retry word bits 15:10) restart at zero, while
+``RETRY_COUNT``, ``LANE_STATUS`` and ``OBU_COUNT``, which count since the core
+reset, go on from their values before BIST. Every table must then be loaded
+again before use.
 A BIST run takes ``8 * (10 * 256 + 4) + 16`` (20,528) cycles of ``clk`` or
 fewer, 22.8 us at 900 MHz. From release 1.2, each macro's read data are
 compared with the test word that its wrapper forms from the March value and
@@ -396,7 +406,9 @@ status copy is refreshed every 64 ``ring_clk`` cycles at most, ``STATUS`` can
 show the previous run's result for one refresh after a start: wait for bit 0
 before reading bit 1. A write of 3 to ``CONTROL`` clears ``BIST_REFUSED`` and
 then requests the start, which may set it again. A core reset cancels a start
-or clear request that has not reached the core yet.
+or clear request that has not reached the core yet. A start or clear written
+while the core is in reset, or after the release while ``STATUS`` bit 4 is
+still set, may be ignored. One written once bit 4 reads zero is always served.
 
 Resets
 ------
@@ -407,12 +419,15 @@ of its clock after its reset input rises. A reset pulse must last at least
 three cycles of its domain's clock.
 
 * A core reset alone clears the lanes, tile buffer pointers, packetizer,
-  counters and BIST result. The ring registers keep their values. The core
-  then loads the settings from the ring domain and raises ``sym_ready``.
-  Until then ``sym_ready``, ``retry_valid`` and ``axis_tvalid`` are low, and
-  ``STATUS`` bit 4 is set. The core discards a settings transfer that was
-  already under way when it left reset and waits for a fresh one, so every
-  register written before the core leaves reset applies to its first frame.
+  counters, BIST result and ``BIST_REFUSED``. The ring registers keep their
+  values. The core then loads the settings from the ring domain and raises
+  ``sym_ready``. Until then ``sym_ready``, ``retry_valid`` and
+  ``axis_tvalid`` are low, and ``STATUS`` bit 4 is set. The core discards the first settings transfer
+  that reaches it after it leaves reset and takes the next one, which the
+  ring domain loads after the release, so every register written before the
+  core leaves reset applies to its first frame. The BIST start and clear
+  bits of that next transfer are ignored, so a start or clear written before
+  the core leaves reset never takes effect.
 * A ring reset alone returns the ring registers to their reset values and
   drops any frame in flight: while the ring domain is in reset, ``ring_out_valid``
   is low and incoming words are neither served nor forwarded. The node serves a
@@ -441,6 +456,9 @@ A ring write or ring reset and open      The settings wait for the lane's next
 tiles and frames                         tile's first symbol (``TILE_BUDGET``)
                                          or the frame boundary (the rest)
 BIST start and traffic                   Refused unless the core is idle
+A refused start and a clear behind it    ``BIST_REFUSED`` may end set or
+                                         clear. A clear written after bit 3
+                                         shows in ``STATUS`` clears it
 Early group close and a lane waiting     The group closes once the waiting
 for buffer space                         tile's committed bytes exceed the
                                          room, and the lane drains

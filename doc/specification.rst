@@ -408,10 +408,13 @@ groups are declared.
 
 Each domain has one synchronous, active-high reset made by
 ``mtgp_reset_sync`` from its reset port through two plain flip-flops, since no
-ASAP7 scan flip-flop has an asynchronous reset. The logic therefore enters
-reset two edges after the port falls and needs its clock running, so you must
-hold each reset low for at least three cycles of its clock. With ``test_mode``
-high the synchronizer is bypassed and the port drives the reset directly.
+ASAP7 scan flip-flop has an asynchronous reset. The port clears both
+flip-flops asynchronously, and its release passes through both on the clock.
+The logic therefore enters reset at the first clock edge after the port falls
+and leaves it on the second rising edge after the port rises. It needs its
+clock running, so you must hold each reset low for at least three cycles of
+its clock. With ``test_mode`` high the synchronizer is bypassed and the port
+drives the reset directly.
 While BIST runs, the lanes and the packetizer are held in reset as well. The
 core ignores the BIST start and clear requests of the first settings bundle
 that it takes after a core reset. A reset that lands while a request is
@@ -435,6 +438,63 @@ Interface document, section "Resets".
      - 1
      - 1
      - Scan shift at 100 MHz on both clocks. Setup and hold at SS and FF.
+
+Settings handshake
+~~~~~~~~~~~~~~~~~~
+
+The ring node signals a write to a settings register to the configuration
+transfer in the cycle after the data word, and the signal sets the ring side's
+dirty flag. When no handshake is under way, the ring side loads the bundle
+from the registers and raises the request one cycle later. The core takes the
+bundle one cycle after the request leaves its ``mtgp_sync`` and raises its
+acknowledge at the same edge. It drops the acknowledge one cycle after the
+fallen request leaves the synchronizer. The ring side loads the next bundle
+once it has seen the acknowledge rise and fall. Each core step ends a time
+*c* after the ring edge that starts it, where *c* is at most four ``clk``
+cycles, one of them for the sampling uncertainty of the synchronizer's first
+stage. That is 4.44 ns at 900 MHz and 4.0 ns at 1.0 GHz, well inside the
+10 ns ``ring_clk`` cycle, so the next ring edge always samples the core's
+response and the count below holds for both grades.
+
+The worst case is a write whose data word is sampled at the edge that loads a
+bundle. That bundle holds the old value, and the new value waits for the next
+one. Edges are counted in ``ring_clk`` cycles from the one that samples the
+data word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Step
+   * - 0
+     - The register takes the data word, and the node signals the write.
+       The bundle loaded at this edge holds the old value.
+   * - 1
+     - The dirty flag is set. The request rises.
+   * - 1 + *c*
+     - The core takes the old bundle and raises its acknowledge.
+   * - 2, 3
+     - The acknowledge passes the ring side's ``mtgp_sync``.
+   * - 4
+     - The request falls.
+   * - 4 + *c*
+     - The core drops its acknowledge.
+   * - 5, 6
+     - The fallen acknowledge passes ``mtgp_sync``.
+   * - 7
+     - The next bundle is loaded with the new value.
+   * - 8
+     - The request rises.
+   * - 8 + *c*
+     - The core takes the new value.
+
+The write thus reaches the core at most eight ``ring_clk`` cycles and 4.44 ns
+after its data word is sampled, within the nine cycles that the Interface
+document gives. A write that finds the handshake idle is loaded at edge 2 and
+taken before edge 4. The bound holds while the core is out of reset and has
+loaded its settings, because a core in reset leaves the request unanswered
+and the core discards the first request after it leaves reset.
 
 Timing paths that set the clock
 -------------------------------
