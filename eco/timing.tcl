@@ -114,16 +114,24 @@ foreach side {max min} kind {setup hold} {
   fact worst $kind [ps [expr {1e12 * [sta::worst_slack_cmd $side]}]] {*}$ends
 }
 
-# Find the nine BIST fail flags and their data pins
+# Find the nine BIST fail flags, the registers of the compare's first cycle,
+# and their data pins
 set flags {}
+set compare {}
 foreach cell [all_registers -cells] {
   if {[regexp {\.(cdf_even|cdf_odd|u_tile_buffer|tile_buf)\.(bist_fail|fail_q)\M} [name $cell]]} {
     lappend flags $cell
+  } elseif {[regexp {\.(cdf_even|cdf_odd|u_tile_buffer|tile_buf)\.(any_q|all_q|invert_q|check_q)\M} [name $cell]]} {
+    lappend compare $cell
   }
 }
 if {[llength $flags] != 9} {
   error "eco timing: [llength $flags] BIST fail flags found, not 9"
 }
+if {[llength $compare] != 6 * 18 + 3 * 10} {
+  error "eco timing: [llength $compare] compare registers found, not [expr {6 * 18 + 3 * 10}]"
+}
+set flags [concat $flags $compare]
 set flag_pins {}
 foreach cell $flags {
   fact flag [name $cell]
@@ -133,17 +141,17 @@ foreach cell $flags {
     }
   }
 }
-if {[llength $flag_pins] != 9} {
-  error "eco timing: the fail flags have [llength $flag_pins] D pins, not 9"
+if {[llength $flag_pins] != [llength $flags]} {
+  error "eco timing: the fail flags and compare registers have [llength $flag_pins] D pins, not [llength $flags]"
 }
 set flag_names [lmap pin $flag_pins {name $pin}]
 
 # List the worst setup endpoints, and take the worst one that is no fail flag.
-# At most nine of each group's twenty worst endpoints are flags.
+# The flags and the compare registers may fill a group's first endpoints.
 set rank 0
 set aside {- - -}
 set flag_worst {- - -}
-foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
   set line [list [ps [get_property $path slack]] {*}[path_ends $path]]
   set flagged [expr {[lindex $line 1] in $flag_names}]
   if {[incr rank] <= 10} {

@@ -198,8 +198,9 @@ grade-checks:
 	echo "grade-checks: PASS"
 
 # Every project check on the grade, the simulations beside the rest
-GRADE_CHECK_TARGETS = "check-slvt FINAL_ODB=$(GRADE_BUILD)/final.odb" check-slvt-bad \
-	"check-scan SCAN_V=$(GRADE_BUILD)/final.odb" "check-floorplan-final FINAL_ODB=$(GRADE_BUILD)/final.odb" \
+GRADE_CHECK_TARGETS = "check-slvt FINAL_ODB=$(GRADE_BUILD)/final.odb CHECK_BUILD=build/checks/grade" check-slvt-bad \
+	"check-scan SCAN_V=$(GRADE_BUILD)/final.odb CHECK_BUILD=build/checks/grade" \
+	"check-floorplan-final FINAL_ODB=$(GRADE_BUILD)/final.odb CHECK_BUILD=build/checks/grade" \
 	grade-check-lef-pins grade-lef-compare grade-ir grade-ir-offsets grade-reports grade-timing grade-liberty-derate
 grade-project-checks:
 	@mkdir -p build/checks

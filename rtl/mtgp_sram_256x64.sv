@@ -28,6 +28,10 @@ module mtgp_sram_256x64 (
     logic [63:0]  test_word;
     logic [63:0]  difference;
     logic         mismatch;
+    logic [3:0]   any_q;
+    logic [3:0]   all_q;
+    logic         invert_q;
+    logic         check_q;
     logic         fail_q;
 
     // Background k > 0 inverts the March value in each bit whose index has bit
@@ -65,13 +69,27 @@ module mtgp_sram_256x64 (
     // on the data line differs from the one expected back, every bit of the
     // comparison is inverted.
     assign difference = rdata ^ test_word;
-    assign mismatch   = (bist_data ^ bist_expect) ? ~&difference : |difference;
+
+    // Reduce the comparison in groups of 16 bits, and finish it in the next cycle.
+    // The test word reaches the nine wrappers from one controller across the die,
+    // so the compare takes two cycles. The drain after each background's last read
+    // still covers the flag's later update.
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 4; g++) begin
+            any_q[g] <= |difference[16*g +: 16];
+            all_q[g] <= &difference[16*g +: 16];
+        end
+        invert_q <= bist_data ^ bist_expect;
+        check_q  <= bist_check;
+    end
+
+    assign mismatch = invert_q ? ~&all_q : |any_q;
 
     // The flag has no reset so that it survives the lane reset held during a run.
     always_ff @(posedge clk) begin
         if (bist_clear)
             fail_q <= 1'b0;
-        else if (bist_check && mismatch)
+        else if (check_q && mismatch)
             fail_q <= 1'b1;
     end
 

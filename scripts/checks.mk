@@ -5,6 +5,7 @@ FINAL_V ?= build/flow/final.odb
 FINAL_ODB ?= build/flow/final.odb
 SCAN_V ?= $(FINAL_V)
 SIGNOFF_REPORT ?= build/signoff/mahogany_tgp/report.json
+CHECK_BUILD ?= build/checks
 
 # --via-yosys flattens the RTL first, for constructs that iverilog cannot read
 RTL_SIM_FLAGS ?=
@@ -40,10 +41,10 @@ check-bist-fault-netlist:
 	$(PYTHON) scripts/check_bist_fault.py --jobs $(BIST_JOBS) --netlist $(FINAL_V) --build build/checks/bist_netlist
 
 check-scan:
-	$(PYTHON) scripts/check_scan.py $(SCAN_V)
+	$(PYTHON) scripts/check_scan.py $(SCAN_V) --build $(CHECK_BUILD)/scan
 
 check-slvt:
-	$(PYTHON) scripts/check_slvt.py $(FINAL_ODB)
+	$(PYTHON) scripts/check_slvt.py $(FINAL_ODB) --build $(CHECK_BUILD)/slvt
 
 check-ir-scaled:
 	$(PYTHON) scripts/check_ir_scaled.py $(SIGNOFF_REPORT)
@@ -55,8 +56,8 @@ check-lef-pins: build/flow/views/mahogany_tgp.lef
 # Floorplan and scan targets on the final database: outline, utilization,
 # keep-outs, pin sides, macro orientation, chains and routing layers
 check-floorplan-final:
-	@mkdir -p build/checks
-	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) -log build/checks/floorplan_final.log scripts/check_floorplan.tcl
+	@mkdir -p $(CHECK_BUILD)
+	CHECK_ODB=$(FINAL_ODB) $(OPENROAD) -log $(CHECK_BUILD)/floorplan_final.log scripts/check_floorplan.tcl
 
 # Each check must fail on its bad input with the expected exit code: 1 for a failed
 # judgement, 2 where the input leaves nothing to judge.

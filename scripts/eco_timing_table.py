@@ -76,7 +76,7 @@ def timing(args):
         aside = one(facts, "aside", path)[0]
         flag_worst = one(facts, "flag_worst", path)[0]
         lines += ["", f"Worst setup into a BIST fail flag, func at SS: {flag_worst[0]} ps, {flag_worst[1]} <- {flag_worst[2]}",
-                  f"Worst setup with the nine fail flags set aside, func at SS: {aside[0]} ps, {aside[1]} <- {aside[2]}",
+                  f"Worst setup with the fail flags and compare registers set aside, func at SS: {aside[0]} ps, {aside[1]} <- {aside[2]}",
                   f"(full path in {folder / 'func_SS_aside.rpt'})"]
 
         # Paths from the lanes into the fail flags, in both modes
