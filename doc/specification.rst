@@ -327,7 +327,10 @@ Every macro is reached through its wrapper (``mtgp_sram_256x128`` or
 ``mtgp_sram_256x64``), whose macro instance is ``u_macro``. The wrapper
 multiplexes the BIST controller onto the macro while ``bist_mode`` is high and
 compares the read data with the expected pattern one cycle after each BIST
-read. The controller sends the March value and a three-bit background number,
+read. The compare takes two cycles: the first reduces the differences in
+groups of 16 bits into registers, and the second sets the fail flag. The last
+read of each background is compared within the four drain cycles that the
+controller waits before it changes the background or takes the result. The controller sends the March value and a three-bit background number,
 and the wrapper inverts the value in each bit that the background selects by
 its index to form its test word (``test_word``). The test word is both the
 write data of the BIST and the expected pattern. Its fail flag has no reset and is cleared at the start of a BIST run, so
@@ -354,11 +357,9 @@ ways:
   swapped bits or one inverted bit. A stuck bit there is seen by either
   compare.
 
-The files under ``rtl/`` stay those of release 1.1, so that the flow rebuilds
-release 1.1's database unchanged. The new compare is carried by the patch
-``eco/bist_compare.patch``, which ``make eco-rtl`` applies to a copy of the
-RTL in ``build/eco/rtl``, and it is implemented in the layout by the release
-1.2 ECO on release 1.1's routed database.
+The test word is formed from the controller's two signals, which reach all
+nine wrappers across the die, so the compare's first cycle ends in registers
+beside each macro.
 
 The macro is single-ported. The design never writes and reads one macro in the
 same cycle, drives ``ce_in`` low when idle, and never uses read data from a
@@ -627,7 +628,7 @@ The RTL is frozen at commit 8a824e0, and the outline with it:
 The core holds the cells with scan flip-flops (6,957 um2) and the macros
 (10,533.6 um2) at 56.00 % at the floorplan. After the freeze, an RTL change
 needs a reason from a report, a review or a failing test, given with the
-change. Two changes have followed.
+change. These changes have followed.
 
 .. list-table::
    :header-rows: 1
@@ -643,13 +644,23 @@ change. Two changes have followed.
        sign-off", S-3)
    * - 1.2
      - Each SRAM wrapper compares the read data with its own test word, not
-       with ``macro_wdata``. Carried by the patch in ``eco/`` and built by
-       the release 1.2 ECO, with ``rtl/`` left at release 1.1.
+       with ``macro_wdata``. Release 1.2 built it by an ECO on release 1.1's
+       layout, and release 1.5 has it in ``rtl/``.
      - The worst setup path of sign-off run 8 (+5.7 ps at SS) ran from lane
        0's ``s4_valid`` through the write-data select into a BIST fail flag
        (Design review, "Findings after the first sign-off", S-7). The
        compare on ``macro_wdata`` also misses two swapped bits or an
        inverted bit on the select's BIST leg.
+   * - 1.5
+     - A BIST start closes every lane's input and is decided two cycles
+       later; the core discards the first settings request after a core
+       reset and ignores the start and clear bits of the next; an error
+       behind an undecided superblock-last waits for the decision; the BIST
+       compare takes two cycles
+     - Directed cases at the ports lost words at a BIST start, took a stale
+       bundle after a short core reset, and counted an error twice behind a
+       rollback. A layout from synthesis missed setup by 250 ps at global
+       route on the compare's shared test word (run record "Release 1.5")
 
 The floorplan follows the data flow from west to east. A west strip of 10 um
 holds the symbol skid buffers and retry registers next to their ports. The east
@@ -843,9 +854,8 @@ memory model, and the drop at 1.25 times the power.
 The BIST fault check (``make check-bist-fault``) runs March C- against RAM
 models that hold one fault each: stuck-at, coupling and address faults, two
 bridges and a coupling fault inside a word, and a retention fault, on both
-macro types. For release 1.2, ``make eco-check-bist-fault`` runs the same cases
-on the patched RTL, together with faults on the BIST leg of one wrapper's
-write-port select, planted in a copy of the wrapper.
+macro types. ``make check-bist-leg`` runs faults on the BIST leg of one
+wrapper's write-port select, planted in a copy of the wrapper.
 
 .. list-table::
    :header-rows: 1
@@ -868,10 +878,10 @@ write-port select, planted in a copy of the wrapper.
      - Fails
      - Fails
 
-``make eco-check-bist-leg-old`` plants the same faults in release 1.1's
-wrappers and requires the result of the last column. A netlist holds no
-wrapper to plant a leg fault in, so the check on the ECO's final netlist
-(``make eco-check-bist-fault-netlist``) runs the memory faults only.
+``make check-bist-leg-bad`` runs two of them with the result of the last
+column required, and must fail. A netlist holds no wrapper to plant a leg
+fault in, so the check on the final netlist (``make
+check-bist-fault-netlist``) runs the memory faults only.
 
 Sign-off (``signoff run``) judges the rest: the testbench on RTL and netlists,
 coverage and mutants, equivalence, clock-domain crossings, setup and hold in
