@@ -128,8 +128,11 @@ foreach cell [all_registers -cells] {
 if {[llength $flags] != 9} {
   error "eco timing: [llength $flags] BIST fail flags found, not 9"
 }
-if {[llength $compare] != 6 * 18 + 3 * 10} {
-  error "eco timing: [llength $compare] compare registers found, not [expr {6 * 18 + 3 * 10}]"
+# Synthesis merges the wrappers' equal enable and inversion registers, so
+# only the group registers are counted
+set groups [llength [lsearch -all -regexp [lmap cell $compare {name $cell}] {\.(any_q|all_q)\M}]]
+if {$groups != 2 * (6 * 8 + 3 * 4)} {
+  error "eco timing: $groups compare group registers found, not [expr {2 * (6 * 8 + 3 * 4)}]"
 }
 set flags [concat $flags $compare]
 set flag_pins {}
