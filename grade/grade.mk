@@ -10,10 +10,10 @@ GRADE_DERATED = $(GRADE_BUILD)/views_derated
 GRADE_MEASURE = $(GRADE_BUILD)/measure
 
 # The release scripts read the SLVT Liberty beside the LVT one, and the
-# grade's constraints in place of release 1.2's, under these two variables
+# grade's constraints in place of the 900 MHz ones, under these two variables
 GRADE_ENV = VT_FLAVOURS="LVT SLVT" SDC_SUFFIX=_1g
 
-# Setup goal of the swap on release 1.2's extraction, and the hold slack that
+# Setup goal of the swap on the 900 MHz extraction, and the hold slack that
 # a pin must keep before its cell is swapped, both in ps. On release 1.2 these
 # views and sign-off's extraction gave the same worst setup, so the goal is
 # room for the SLVT pins' loads and for what the swap leaves near the limit.
@@ -37,7 +37,7 @@ grade-gds: $(GRADE_BUILD)/final.gds
 grade-views: $(GRADE_VIEW_FILES)
 grade-reports: $(GRADE_REPORTS)/excerpt.txt
 
-# Release 1.2's final database timed at 1.000 ns at every corner, with every
+# The 900 MHz final database timed at 1.000 ns at every corner, with every
 # failing endpoint and the cells of its path, and the table of the run record
 grade-measure: $(VIEWS)/mahogany_tgp_FF.spef
 	@mkdir -p $(GRADE_MEASURE)
@@ -48,7 +48,7 @@ grade-measure: $(VIEWS)/mahogany_tgp_FF.spef
 	$(PYTHON) grade/measure_table.py $(GRADE_MEASURE) --swap $(GRADE_BUILD)/swap.txt --final $(GRADE_BUILD)/final.odb \
 	  --out runs/timing/grade_1g_measure.txt
 
-# Release 1.2's design file with clk at 1.000 ns, so that the bench and the
+# The design file with clk at 1.000 ns, so that the bench and the
 # workload run at the grade's clock, and the grade's own flow and constraints
 $(GRADE_BUILD)/design.json: $(DESIGN_JSON)
 	@mkdir -p $(GRADE_BUILD)
@@ -59,7 +59,7 @@ $(GRADE_BUILD)/design.json: $(DESIGN_JSON)
 	  print(json.dumps(design, indent=2))' $< > $@.new
 	mv $@.new $@
 
-# Swap in place on release 1.2's final database, timed on its extraction
+# Swap in place on the 900 MHz final database, timed on its extraction
 $(GRADE_BUILD)/swap.hash: $(FLOW_BUILD)/final.odb $(VIEWS)/mahogany_tgp_SS.spef $(VIEWS)/mahogany_tgp_FF.spef FORCE
 	@mkdir -p $(GRADE_BUILD)
 	@sha256sum $(FLOW_BUILD)/final.odb $(VIEWS)/mahogany_tgp_SS.spef $(VIEWS)/mahogany_tgp_FF.spef grade/swap.tcl \
@@ -167,7 +167,7 @@ $(GRADE_DERATED)/comparison.txt: $(GRADE_DERATED)/mahogany_tgp_SS.lib $(GRADE_DE
 	  --corners SS FF > $(GRADE_DERATED)/liberty_ports_nominal.txt
 	python3 scripts/eco_timing_table.py liberty $(GRADE_DERATED) --views $(GRADE_VIEWS) --out $@
 
-# Every pin of the grade's LEF matches release 1.2's, and every M9 strap is a
+# Every pin of the grade's LEF matches the 900 MHz LEF, and every M9 strap is a
 # supply pin open from above
 grade-lef-compare: $(VIEWS)/mahogany_tgp.lef $(GRADE_VIEWS)/mahogany_tgp.lef
 	python3 scripts/compare_lef_pins.py $(VIEWS)/mahogany_tgp.lef $(GRADE_VIEWS)/mahogany_tgp.lef
@@ -214,7 +214,7 @@ grade-project-checks:
 	if [ -n "$$failed" ]; then echo "grade-project-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "grade-project-checks: PASS"
 
-# The grade from a clean checkout: release 1.2 as make signoff builds it, the
+# The grade from a clean checkout: the 900 MHz layout as make signoff builds it, the
 # swap, the grade's views, its sign-off run and every project check on it.
 # The checks run even when the command fails, and the target fails when
 # either does.

@@ -2,9 +2,9 @@ include = "signoff/mahogany_tgp.limits.toml"
 design = "build/grade_1g/design.json"
 patience = 4
 
-# The 1.0 GHz grade: release 1.2's database with its slowest paths swapped to
-# SLVT in place. The design file is release 1.2's with clk at 1.000 ns, and the
-# reference for the equivalence proof is release 1.2's resynthesized RTL.
+# The 1.0 GHz grade: the 900 MHz database with its slowest paths swapped to
+# SLVT in place. The design file is the 900 MHz one with clk at 1.000 ns, and
+# the reference for the equivalence proof is the 900 MHz synthesis.
 [vars]
 final = "build/grade_1g/final"
 
@@ -13,13 +13,13 @@ synth = "build/flow/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 
-# Release 1.2's final database is the start. The swap changes masters only, so
+# The 900 MHz final database is the start. The swap changes masters only, so
 # every cell keeps its place and every wire stays as routed.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-reason = "threshold swap in place on release 1.2's routed database"
+reason = "threshold swap in place on the 900 MHz routed database"
 
 # The grade's clock, which the locked 1.111 ns period would otherwise allow
 [[goal]]

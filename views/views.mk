@@ -57,13 +57,13 @@ views-check: flow-ocv-views grade-ocv-views
 # A chip with a register of its own on every port group, timed at SS and FF
 # in both modes with the views and with the block's netlist and extraction
 views-trial: flow-ocv-views grade-ocv-views
-	$(PYTHON) views/trial.py --grade "release 1.2" $(FLOW_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
+	$(PYTHON) views/trial.py --grade "900 MHz" $(FLOW_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
 	  --work build/views_trial --jobs 4 --threads 2
 
 # The common clock insertion of each interface pair that can close a loop
 # through the chip in one cycle
 views-loops: $(FLOW_BUILD)/views/mahogany_tgp_FF.spef $(GRADE_BUILD)/views/mahogany_tgp_FF.spef
-	$(PYTHON) views/loops.py --grade "release 1.2" $(FLOW_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
+	$(PYTHON) views/loops.py --grade "900 MHz" $(FLOW_BUILD) LVT "" --grade "1.0 GHz grade" $(GRADE_BUILD) "LVT SLVT" _1g \
 	  --work build/views_loops --jobs 4 --threads 2
 
 # The check must fail on the released nominal views and on a view with one
