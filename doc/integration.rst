@@ -6,16 +6,13 @@ each encoder core. Ports, words and registers are defined in the Interface
 document. The block is a hard macro with its own power grid up to M9, and its
 supply pins are the M9 strap pieces under the package bumps.
 
-Unless a figure names another run, the figures below come from the final
-database of flow run 13 (the routed database of flow run 12 with the ECO of
-commit 2ad9bd0) and its sign-off run 5 (``runs/runs.rst``). Flow run 14, the
-release 1.1 build, holds the same cells at the same places with the same
-signal wires, and differs only in the power grid's west M9 straps, so those
-figures hold for it. The supply pins, the bump offsets and the channel table
-come from flow run 14. The hand-off views
-behind the clock and port figures were written from that database by
-``make all`` with the scripts and constraints of commit b9122fb. The figures
-are measured by the scripts named with them, so you can measure a later
+The pins, supply pins, bump offsets and channel table hold for every release,
+because each keeps the outline and pins. The clock, scan and port figures
+below that name flow run 13 or 14 were measured on release 1.1's layout and
+those naming flow run 21 on release 1.2's and 1.3's. Release 1.5's layout is
+new, so for it they show the method and the order of size, and its own
+figures stand in the README's table and its run record. Each figure is
+measured by the script named with it, so you can measure release 1.5's
 database the same way.
 
 Releases
@@ -53,68 +50,52 @@ pins of the one before, so a later release drops into an earlier one's site.
      - A second grade: release 1.2's database with 500 cells swapped to SLVT
        in place (``grade/``); release 1.2 stays as released
      - Flow run 20, sign-off runs 16 and 17 (commit a16f3e8)
+   * - 1.5
+     - 900 MHz and 1.0 GHz
+     - A BIST start closes the lanes' inputs before the core decides on it,
+       the core discards the first settings request after a core reset, an
+       error behind a rolled-back superblock is counted once, and each
+       wrapper's BIST compare takes two cycles; a new layout from synthesis,
+       with the 1.0 GHz grade swapped on it
+     - Not yet: flow run 25 (commit f812fe2) failed sign-off on one clock
+       pin's slew and one gate's load (sign-off run 18)
 
-The 1.0 GHz grade (release 1.3)
--------------------------------
-
-The grade is release 1.2's routed database with its slowest logic cells
-swapped from LVT to SLVT masters, which differ only in their threshold
-implant (run record "Release 1.3"). ``make signoff-1g`` builds it into
-``build/grade_1g/``, and ``make all`` writes its views into
-``build/grade_1g/views/`` beside release 1.2's in ``build/eco/views/``. For
-the integrator it changes this:
-
-* Clock: ``clk`` runs at 1.000 ns in ``func``. The port delays are the same
-  in ns, counted from the mean arrival, so the block keeps 500, 555 and
-  390 ps of the cycle on the symbol, retry and stream ports. Resets and the
-  crossings between ``clk`` and ``ring_clk`` are bound to 1.000 ns. Shift
-  mode and ``ring_clk`` are unchanged at 10 ns.
-* Pins, outline, supply pins and the LEF: none. ``make grade-lef-compare``
-  finds every pin of the grade's LEF equal to release 1.2's, in direction,
-  use and shapes, and the ``frozen`` check of the grade's sign-off keeps
-  placement, clock tree and every wire on M1 to M9.
-* Timing at the ports: no swapped cell lies on a port path, and the clock
-  tree is the same, with the same insertion delay and 29.1 ps between the
-  port registers. The chip must meet the grade's budgets above with the
-  grade's own views in ``build/grade_1g/views/ocv/`` ("Timing at the
-  ports"), which carry the block's OCV.
-* Power: 70.0 mW at the workload by sign-off, which counts the SRAMs at the
-  locked 900 MHz figures; with the SRAMs at 3.334 and 2.223 mW, about 2.7 mW
-  more. The drop at 1.25 times that power stays within 3 % at every offset
-  judged, worst 2.82 % on VSS at (87.5, 2.5) um (Power grid document).
-* Cells: 500 of 58,523 logic cells are SLVT (0.85 %), which adds 0.01 mW of
-  leakage at TT. The GDS holds the kit's SLVT cells beside the LVT and RVT
-  ones.
-
-Release 1.2
+Release 1.5
 -----------
 
-Release 1.2 changes the memory BIST compare inside the SRAM wrappers by a
-functional ECO on release 1.1's routed database (Specification, memory
-BIST; run record "Release 1.2"). It is signed off (flow run 17, sign-off
-runs 12 and 13), and its views are written by ``make all`` from the ECO'd
-database into ``build/eco/views/`` (the table below names each; release
-1.1's stay in ``build/flow/views/``). For the integrator it changes this:
+Release 1.5 lays the repaired RTL out again from synthesis for both grades
+(run record "Release 1.5"). It is not signed off yet, so chips take release
+1.2 or 1.3 from their tags until it is. ``make signoff`` builds the 900 MHz grade into
+``build/flow/`` and ``make signoff-1g`` the 1.0 GHz grade into
+``build/grade_1g/``, and each writes its views beside its database. For the
+integrator it changes this:
 
-* Pins and outline: none. The ECO's configuration keeps ports, pins, pin
-  order, outline, placement and clock tree of release 1.1 (its ``[frozen]``
-  table), and ``make eco-lef-compare`` compares every pin of the ECO's LEF
-  with release 1.1's, in direction, use and shapes.
-* Views: ``make all`` writes them from the ECO'd database into
-  ``build/eco/views/``, with the timing reports of both modes at SS, TT and
-  FF in ``build/eco/reports/``. The ECO adds cells only for the compare
-  inputs and the test-word nets, but its route lays every net of the block
-  again and its repair resizes a few cells and adds hold buffers, so the
-  port arcs keep their paths and may move by a few picoseconds; take their
-  figures from release 1.2's views. Flow run 17's LEF has the same 293
-  pins as release 1.1's, shape for shape (``eco-lef-compare``).
-* Timing at the ports: take the arcs from release 1.2's views in
-  ``build/eco/views/ocv/`` ("Timing at the ports"), which carry the block's
-  OCV.
-* Memory BIST: the software sequence, the cycle count and the result on a
-  good or faulty macro are unchanged. A fault on the BIST input of a
-  wrapper's write-port select (two swapped bits, an inverted bit) is now
-  reported as a failure of that macro.
+* Pins, outline, supply pins and the LEF: none. The ``frozen`` check of the
+  900 MHz sign-off keeps release 1.2's ports, pins, pin order and outline,
+  with release 1.2's floorplan and grid rebuilt from its own commit as the
+  start, and ``make grade-lef-compare`` finds every pin of the grade's LEF
+  equal to the 900 MHz LEF, in direction, use and shapes.
+* Timing at the ports: every cell and wire is new, so every port arc moves.
+  Take the arcs of either grade from its own views. The port budgets are
+  unchanged, and the registers on port paths lie within 39.6 ps of
+  their mean.
+* Symbol ports: when a BIST start reaches the core, every ``sym_ready`` is
+  low for two cycles while the core decides (Interface document, "Memory
+  BIST"). A start or clear written while the core is in reset, or before
+  ``STATUS`` bit 4 clears after it, may be ignored.
+* Memory BIST: the software sequence, the cycle count (20,516 cycles in bench
+  run ``bist``) and the result on a good or faulty macro are unchanged. Each
+  wrapper compares the read data with its own test word in two cycles.
+* The 1.0 GHz grade is the 900 MHz database with 388 logic cells swapped
+  from LVT to SLVT masters in place, which keeps every place and wire.
+  ``clk`` runs at 1.000 ns in ``func``, and the port delays are the same in
+  ns, counted from the mean arrival, so the block keeps 500, 555 and 390 ps
+  of the cycle on the symbol, retry and stream ports. Resets and the
+  crossings between ``clk`` and ``ring_clk`` are bound to 1.000 ns, and shift
+  mode and ``ring_clk`` are unchanged at 10 ns. The GDS holds the kit's SLVT
+  cells beside the LVT and RVT ones.
+* Power at the workload: 65.4 mW at 900 MHz by sign-off run 18. The drop at 1.25 times that power stays
+  within 3 % at every offset judged (Power grid document).
 
 Views
 -----
@@ -605,8 +586,10 @@ Timing at the ports
 -------------------
 
 Each grade has one pair of Liberty views per mode and corner, in
-``build/eco/views/ocv/`` for release 1.2 and ``build/grade_1g/views/ocv/``
-for the 1.0 GHz grade, written by ``make all``:
+``build/flow/views/ocv/`` for 900 MHz and ``build/grade_1g/views/ocv/`` for
+the 1.0 GHz grade, written by ``make all``. These views are not yet released:
+their figures below come from release 1.2's and 1.3's databases (flow run
+21), and ``make all`` has not run on release 1.5's.
 
 .. code-block:: text
 
@@ -646,10 +629,10 @@ different values:
 .. code-block:: tcl
 
    define_corners ss ff
-   read_liberty -corner ss -max build/eco/views/ocv/mahogany_tgp_func_SS_late.lib
-   read_liberty -corner ss -min build/eco/views/ocv/mahogany_tgp_func_SS_early.lib
-   read_liberty -corner ff -max build/eco/views/ocv/mahogany_tgp_func_FF_late.lib
-   read_liberty -corner ff -min build/eco/views/ocv/mahogany_tgp_func_FF_early.lib
+   read_liberty -corner ss -max build/flow/views/ocv/mahogany_tgp_func_SS_late.lib
+   read_liberty -corner ss -min build/flow/views/ocv/mahogany_tgp_func_SS_early.lib
+   read_liberty -corner ff -max build/flow/views/ocv/mahogany_tgp_func_FF_late.lib
+   read_liberty -corner ff -min build/flow/views/ocv/mahogany_tgp_func_FF_early.lib
 
 Set no derate on the instances of ``mahogany_tgp``, because their arcs
 already carry the block's OCV. Derate the chip's own cells and nets by

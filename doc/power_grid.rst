@@ -637,17 +637,16 @@ against the 3 % limit. The drop map below is that of the worst offset,
 
    Static drop at the supply pins at the worst offset, at the workload's power.
 
-The release 1.2 ECO leaves the grid and the macros as released and adds 687
-cells (Run record "Release 1.2"). ``make eco-ir-offsets`` judges its final
-database at the worst offset of each rail from the table above. In flow
-run 17, the ``make signoff`` that signed off release 1.2, both passed, VDD
-at (75, 5) um with 2.53 % and VSS at (87.5, 2.5) um with 2.56 % at 1.25
-times, against 2.54 % and 2.57 % for release 1.1; the development database
-of flow run 16, equal to flow run 17's, had given the same. At the sign-off
-offset, sign-off run 12 read VDD 1.44 % and VSS 1.13 % at the workload's
-power, 1.80 % and 1.42 % at 1.25 times. The table below is flow run 17's.
+Release 1.5 is a new layout with the same floorplan and grid scripts, so the
+grid, the macros and the supply pins are release 1.2's and the cells are
+placed anew. ``make flow-ir-worst`` judges its final database at the worst
+offset of each rail from the table above. In flow run 25 both passed, VDD at
+(75, 5) um with 2.11 % and VSS at (87.5, 2.5) um with 2.44 % at 1.25 times.
+At the sign-off offset, sign-off run 18 read VDD 1.32 % and VSS 1.05 % at the
+workload's power, 1.65 % and 1.32 % at 1.25 times. The table below is flow
+run 25's.
 
-.. include:: ../runs/ir_offsets_eco/table.rst
+.. include:: ../runs/ir_offsets_worst/table.rst
 
 The 1.0 GHz grade
 -----------------

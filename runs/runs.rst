@@ -250,6 +250,54 @@ estimate.
      - --
      - --
      - Release 1.4: timing views with the block's OCV
+   * - 22
+     - fdcc916 (``make flow-gds``, development build)
+     - the compare in ``rtl/`` before the three repairs, with the mended ECO
+       guard: clock tree -19.2 ps, global route -1.6 ps, routed -36.2 ps at
+       the BIST fail flags; ECO round 1 left -20.5 ps; stopped in round 2
+     - -20.5 (ECO check)
+     - -0.041
+     - +3.1 (ECO check)
+     - 0
+     - --
+     - 19,462
+     - Release 1.5: the repaired RTL in a new layout
+   * - 23
+     - befa308 (``make signoff``, fresh clone)
+     - the three repairs: clock tree -157.5 ps and global route -249.7 ps at
+       the fail flags; the repair at global route stopped with GRT-0228
+     - -249.7 (global route)
+     - -15.65
+     - -10.4 (global route)
+     - 0
+     - --
+     - 19,463
+     - Release 1.5: the repaired RTL in a new layout
+   * - 24
+     - 19249bd (``make signoff``, fresh clone)
+     - the compare in two cycles: clock tree -1.6 ps, global route +0.3 ps;
+       stopped in detailed route for the timing table's register count
+     - +0.3 (global route)
+     - 0
+     - +9.0 (global route)
+     - 0
+     - --
+     - 19,438
+     - Release 1.5: the repaired RTL in a new layout
+   * - 25
+     - f812fe2 (``make signoff``, fresh clone), then 0d93010
+       (``make signoff-1g`` on the same build)
+     - the whole 900 MHz sign-off and project checks in 1 h 52 min, one ECO
+       round; sign-off run 18 failed on one clock pin's slew and one gate's
+       load; the grade swapped (388 cells), sign-off run
+       19 failed on the same two items
+     - +17.9 (ECO check)
+     - 0
+     - +5.5 (ECO check)
+     - 0
+     - 0
+     - 19,438
+     - Release 1.5: the repaired RTL in a new layout
 
 Sign-off runs
 -------------
@@ -442,3 +490,25 @@ corners.
      - 1.55
      - 0
      - Release 1.3: the 1.0 GHz grade
+   * - 18
+     - 25
+     - f812fe2, ``make signoff`` with ``--record``
+     - SIGNOFF FAIL, 26 passed
+     - clocks (one pin at 67.4 ps at TT), electrical (one pin at 23.25 fF);
+       lock and record not applicable
+     - +17.9
+     - +5.5
+     - 1.32
+     - 0
+     - Release 1.5: the repaired RTL in a new layout
+   * - 19
+     - 25
+     - 0d93010, ``make signoff-1g`` with ``--record``
+     - SIGNOFF FAIL, 26 passed
+     - clocks (the same pin at 67.4 ps at TT), electrical (the same pin at
+       23.29 fF); lock and record not applicable
+     - +10.2
+     - +5.5
+     - 1.41
+     - 0
+     - Release 1.5: the repaired RTL in a new layout
