@@ -263,8 +263,10 @@ sets of them, so a second ``make signoff-1g`` from a watcher of the run's
 log ran beside the first in the same clone. Their drop runs at the seven
 offsets shared ``build/ir_offsets_1g`` (four offsets ended with a missing or
 busy folder) and their reports shared folders. The four-state and BIST runs
-on the grade's netlist passed in both. The grade's checks are to be run
-again with the next build.
+on the grade's netlist passed in both. The second one's sign-off run was
+refused by the command ("another run is using ... give another --out"), so
+sign-off run 19 is one run. The grade's checks are to be run again with the
+next build.
 
 What failed or was not checked
 ------------------------------
@@ -276,7 +278,18 @@ What failed or was not checked
   the clock pins that this net passed after its round, and it counts
   capacitance against the slow Liberty's limits. A scripted ECO on the
   routed database for both kinds of miss, and then a clean run, are still
-  to come.
+  to come. Read on flow run 25's database: the gate's Liberty limit is
+  23.04 fF at every corner, and ``report_check_types -max_capacitance``
+  shows the pin at -0.445 fF while ``sta::max_capacitance_violation_count``
+  returns 0, so the ECO's count misses an excess under 1 fF; the flip-flop
+  hangs on the level-5 trunk net ``clknet_5_5__leaf_clk_regs`` at its far
+  end (71.3 ps at SS), not on a leaf net, so upsizing the trunk's driver did
+  not help. A first trial of such a stage (a buffer for the load, a clock
+  buffer of the flop's own, a TT session for the clock pins) edited the
+  database but its whole-die detailed route crashed (segmentation fault
+  after 1,227 ``checkConnectivity`` errors), probably because the session
+  had extracted the routed database before editing it, which drops the
+  router's patches; it was not repeated.
 * No ``--release`` run was made, since neither configuration passed.
 * A BIST start can still run over a table load in one case. A lane that has
   finished tile 0 and taken the table loads of a later tile while holding
