@@ -11,6 +11,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
   -clock $clock_bottom_layer-$signal_top_layer
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set spef $build_dir/[expr {$checking ? "7_eco_routed.spef" : "7_eco.spef"}]
 
 # Extract the routed wires with the kit's rules. These sessions write no
@@ -48,15 +49,67 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-# Fail the check on any miss, which sends the flow into another round
+# The worst pin of a slew or capacitance check: pin, limit, value, slack and
+# verdict, in the library's units. OpenSTA's violation counts take a slack
+# within 1e-15 of zero for met, which is 1 fF of capacitance: flow run 25's ECO
+# passed _61932_/Y at 23.49 fF against its limit of 23.04 fF, and sign-off
+# failed it. report_check_types keeps the slack's sign, and a report that
+# names no pin is an error.
+proc worst_check {check} {
+  sta::redirect_string_begin
+  report_check_types -$check -digits 4
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)$} $text line pin limit value slack verdict]} {
+    error "eco: report_check_types -$check names no worst pin:\n$text"
+  }
+  puts "eco: worst $check $pin $value against $limit, slack $slack"
+  return [list $pin $limit $value $slack $verdict]
+}
+
+# Count the slew and capacitance misses, one at least where a check's worst
+# pin is over its limit
+proc electrical_misses {} {
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach check {max_slew max_capacitance} {
+    if {[lindex [worst_check $check] 4] eq "VIOLATED" && !$misses} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+# Register clock pins whose slew at the slow corner passes a limit, by net.
+# Sign-off holds them to 60 ps at the typical corner, which these sessions do
+# not load: flow run 25's worst pin read 71.28 ps at the slow corner here and
+# 67.44 ps at the typical one in sign-off run 18, a ratio of 0.946.
+proc slow_clock_pins {limit} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} continue
+      dict lappend nets [[$iterm getNet] getName] $iterm
+    }
+  }
+  return $nets
+}
+
+# Fail the check on any miss, which sends the flow into another round. A
+# register clock pin over 63 ps at the slow corner stands for about 59.6 ps at
+# the typical one.
 if {$checking} {
   report_stage 7_eco_routed
   set setup [sta::worst_slack_scene [sta::find_scene slow] max]
   set hold [sta::worst_slack_scene [sta::find_scene fast] min]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$setup < 0 || $hold < 0 || $electrical} {
+  set electrical [electrical_misses]
+  set clock_pins 0
+  dict for {name iterms} [slow_clock_pins 63] {
+    incr clock_pins [llength $iterms]
+  }
+  if {$setup < 0 || $hold < 0 || $electrical || $clock_pins} {
     error "eco: the routed ECO misses, setup [format %.2f [expr {1e12 * $setup}]] ps,\
-      hold [format %.2f [expr {1e12 * $hold}]] ps, $electrical slew or capacitance violations"
+      hold [format %.2f [expr {1e12 * $hold}]] ps, $electrical slew or capacitance violations,\
+      $clock_pins register clock pins over 63 ps at the slow corner"
   }
   puts "eco: the routed ECO meets timing"
   exit
@@ -101,6 +154,13 @@ if {[llength $late_ports]} {
 
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
+# A driver within 5% of its capacitance limit gets a buffer halfway to its
+# loads, after setup repair (below). Sign-off's extraction read flow run 25's
+# worst pin 0.24 fF under this session's.
+set capacitance_margin_pct 5
+lassign [worst_check max_capacitance] capacitance_pin capacitance_limit capacitance capacitance_slack
+set capacitance_near [expr {$capacitance_slack < $capacitance_margin_pct / 100.0 * $capacitance_limit}]
+
 # Find the clock nets whose sinks come near the clock slew limit, 60 ps at the
 # typical corner, which this session does not load. A slew of 62 ps at the slow
 # corner stands for about 59 ps at the typical one (run 10: 65.9 ps slow against
@@ -113,9 +173,10 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict set slow_clock_nets [$net getName] $net
   }
 }
+set slow_register_pins [slow_clock_pins $clock_slew_margin]
 puts "eco: [dict size $slow_clock_nets] clock nets near the slew limit"
 
-if {!$setup_misses && !$hold_misses && !$electrical_misses && ![dict size $slow_clock_nets]} {
+if {!$setup_misses && !$hold_misses && !$electrical_misses && !$capacitance_near && ![dict size $slow_clock_nets]} {
   puts "eco: nothing to repair"
   write_db $build_dir/7_eco.odb
   exit
@@ -138,16 +199,16 @@ foreach net [$block getNets] {
   dict set net_pins_before [$net getName] [net_pins $net]
 }
 
+global_route -start_incremental
+
 # Repair on the extracted wires. repair_design skips a net held constant, so
 # the case analysis on scan_en is lifted for it, and a bare scan_en port gets
 # its buffer first.
-global_route -start_incremental
 if {$electrical_misses} {
   unset_case_analysis [get_ports scan_en]
   set scan_enable_port [$block findBTerm scan_en]
   if {[llength [[$scan_enable_port getNet] getITerms]] > 1} {
     lassign [$scan_enable_port getFirstPinLocation] found scan_enable_x scan_enable_y
-    set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets scan_en] \
       -location [list [expr {double($scan_enable_x) / $dbu}] [expr {double($scan_enable_y) / $dbu}]] \
       -buffer_name scan_enable_input -net_name scan_enable
@@ -155,6 +216,7 @@ if {$electrical_misses} {
   repair_design
   read_sdc constraints/func.sdc
 }
+
 # Keep every move. A pin swap is timed on an extraction that has no node for
 # the new pin, so its wire counts as gain (29 ps on one path of flow run 13),
 # but sizing and cloning alone, without swaps and buffering, left flow run
@@ -164,6 +226,90 @@ if {$setup_misses} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
+# Mend the clock nets near the slew limit. A register hung on a net of the
+# tree that also drives the buffers of the level below moves to the nearest
+# of those buffers: flow run 25 left one at the far end of a level-5 net,
+# 55 um from its driver, at 71.28 ps. It then sits at the depth of its
+# neighbours. Of every other such net, the tree's dummy loads come off and a
+# BUFx12f driver becomes a BUFx16f. This comes after setup repair, which
+# repair_design or these moves ahead of it sent astray on flow run 25's
+# database: its estimate fell from -6.1 ps to -20.2 ps on the BIST data
+# broadcast, against +20.8 ps without them.
+set moved_clock_pins 0
+dict for {name net} $slow_clock_nets {
+  set children {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend children $inst
+    }
+  }
+  if {[llength $children] && [dict exists $slow_register_pins $name]} {
+    foreach iterm [dict get $slow_register_pins $name] {
+      set register [$iterm getInst]
+      lassign [$register getLocation] x y
+      set nearest ""
+      foreach child $children {
+        lassign [$child getLocation] child_x child_y
+        set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $child
+          set nearest_distance $distance
+        }
+      }
+      set leaf [[$nearest findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf
+      puts "eco: [$register getName] clock from $name to [$leaf getName] of [$nearest getName],\
+        [format %.1f [expr {double($nearest_distance) / $dbu}]] um away"
+      incr moved_clock_pins
+    }
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    } elseif {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    }
+  }
+}
+puts "eco: $moved_clock_pins register clock pins moved down the tree"
+
+# Buffer each driver within the margin of its capacitance limit, the worst
+# first, halfway between the driver and its loads. repair_design stops here
+# with RSZ-0074 once setup repair has swapped pins.
+set capacitance_buffers 0
+while {$capacitance_near} {
+  if {$capacitance_buffers == 20} {
+    error "eco: 20 capacitance buffers, and $capacitance_pin still within the margin"
+  }
+  set driver [sta::sta_to_db_pin [get_pins $capacitance_pin]]
+  set net [$driver getNet]
+  set loads 0
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr loads
+    }
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set location [list [expr {($driver_x + double($x) / $loads) / 2 / $dbu}] [expr {($driver_y + double($y) / $loads) / 2 / $dbu}]]
+  set name capacitance_buffer_$capacitance_buffers
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [get_pins $capacitance_pin]] -location $location \
+    -buffer_name $name -net_name $name
+  puts "eco: $name on the net of $capacitance_pin ($capacitance fF against $capacitance_limit fF, $loads loads) at $location"
+  incr capacitance_buffers
+  lassign [worst_check max_capacitance] capacitance_pin capacitance_limit capacitance capacitance_slack
+  set capacitance_near [expr {$capacitance_slack < $capacitance_margin_pct / 100.0 * $capacitance_limit}]
+}
+puts "eco: $capacitance_buffers capacitance buffers"
+
 # Delay each such port ahead of its input buffer, so that the input buffer
 # keeps its wire and that wire is not routed again. Delay cells beside the far
 # loads split the wire, and routed again it lost up to 24 ps of hold on the
@@ -172,7 +318,6 @@ if {$setup_misses} {
 # counts 22 ps a stage.
 set stage_delays {slow 18 fast 9}
 set stage_setup_delay 22
-set dbu [$block getDbUnitsPerMicron]
 set hold_delays 0
 foreach name $late_ports {
   set stages 0
@@ -201,17 +346,6 @@ foreach name $late_ports {
 }
 puts "eco: $hold_delays hold delay cells"
 
-# Take the tree's dummy loads off each such net and upsize its driver
-dict for {name net} $slow_clock_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match clkload* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    } elseif {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
-      $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-    }
-  }
-}
 repair_timing -hold -hold_margin 5
 
 # Lock the cells that kept their master, so that legalization moves only the
