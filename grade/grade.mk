@@ -77,8 +77,15 @@ $(GRADE_BUILD)/final.odb: $(GRADE_BUILD)/swap.hash
 
 $(GRADE_BUILD)/final.def: $(GRADE_BUILD)/final.odb
 
-# GDS with the SLVT cells' layouts beside the LVT and RVT ones
-$(GRADE_BUILD)/final.gds: $(GRADE_BUILD)/final.def
+# GDS with the SLVT cells' layouts beside the LVT and RVT ones, streamed
+# again when the DEF's content changes. The DEF has no recipe of its own, so
+# make keeps the date it had before the swap wrote it again, and a rule on
+# that date kept an earlier swap's GDS (flow run 26).
+$(GRADE_BUILD)/final_gds.hash: $(GRADE_BUILD)/final.def FORCE
+	@sha256sum $(GRADE_BUILD)/final.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade: inputs of the GDS changed"; fi
+
+$(GRADE_BUILD)/final.gds: $(GRADE_BUILD)/final_gds.hash
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(GRADE_BUILD)/klayout.lyt --reference-dir $(GRADE_BUILD) \
 	  --lef-files $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
