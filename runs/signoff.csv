@@ -22,19 +22,19 @@ mahogany_tgp_1g,bench_lane_symbols_per_cycle,0.5026
 mahogany_tgp_1g,bench_tile_symbols_per_cycle,0.4621
 mahogany_tgp_1g,bench_workload_end_ns,11483
 mahogany_tgp_1g,bench_workload_start_ns,1084
-mahogany_tgp_1g,cell_area_um2,8821.06
+mahogany_tgp_1g,cell_area_um2,8753.9
 mahogany_tgp_1g,core_area_um2,31236.1
 mahogany_tgp_1g,die_area_um2,32812.3
-mahogany_tgp_1g,excepted_endpoints,734
+mahogany_tgp_1g,excepted_endpoints,718
 mahogany_tgp_1g,exceptions,17
-mahogany_tgp_1g,hold_slack_ns,0.004671
+mahogany_tgp_1g,hold_slack_ns,0.005527
 mahogany_tgp_1g,max_delays_ns,1
 mahogany_tgp_1g,period_ns,1
-mahogany_tgp_1g,power_mw,69.9821
-mahogany_tgp_1g,setup_slack_ns,0.020036
-mahogany_tgp_1g,synth_cells,52489
-mahogany_tgp_1g,timed_endpoints,30670
-mahogany_tgp_1g,wire_length_um,572388
+mahogany_tgp_1g,power_mw,69.6961
+mahogany_tgp_1g,setup_slack_ns,0.010105
+mahogany_tgp_1g,synth_cells,52314
+mahogany_tgp_1g,timed_endpoints,31222
+mahogany_tgp_1g,wire_length_um,516917
 mahogany_tgp_eco,bench_cycles,11367
 mahogany_tgp_eco,bench_lane_symbols_per_cycle,0.5026
 mahogany_tgp_eco,bench_tile_symbols_per_cycle,0.4621
