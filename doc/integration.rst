@@ -57,15 +57,15 @@ pins of the one before, so a later release drops into an earlier one's site.
        error behind a rolled-back superblock is counted once, and each
        wrapper's BIST compare takes two cycles; a new layout from synthesis,
        with the 1.0 GHz grade swapped on it
-     - Not yet: flow run 25 (commit f812fe2) failed sign-off on one clock
-       pin's slew and one gate's load (sign-off run 18)
+     - Flow run 27, sign-off runs 21 and 22, and the ``--release`` runs 23
+       and 24 (commits a2901cd and 3d5b774, tag ``release-1.5``)
 
 Release 1.5
 -----------
 
 Release 1.5 lays the repaired RTL out again from synthesis for both grades
-(run record "Release 1.5"). It is not signed off yet, so chips take release
-1.2 or 1.3 from their tags until it is. ``make signoff`` builds the 900 MHz grade into
+(run record "Release 1.5"), and both grades are signed off at tag
+``release-1.5``. ``make signoff`` builds the 900 MHz grade into
 ``build/flow/`` and ``make signoff-1g`` the 1.0 GHz grade into
 ``build/grade_1g/``, and each writes its views beside its database. For the
 integrator it changes this:
@@ -86,7 +86,7 @@ integrator it changes this:
 * Memory BIST: the software sequence, the cycle count (20,516 cycles in bench
   run ``bist``) and the result on a good or faulty macro are unchanged. Each
   wrapper compares the read data with its own test word in two cycles.
-* The 1.0 GHz grade is the 900 MHz database with 388 logic cells swapped
+* The 1.0 GHz grade is the 900 MHz database with 369 logic cells swapped
   from LVT to SLVT masters in place, which keeps every place and wire.
   ``clk`` runs at 1.000 ns in ``func``, and the port delays are the same in
   ns, counted from the mean arrival, so the block keeps 500, 555 and 390 ps
@@ -94,7 +94,8 @@ integrator it changes this:
   crossings between ``clk`` and ``ring_clk`` are bound to 1.000 ns, and shift
   mode and ``ring_clk`` are unchanged at 10 ns. The GDS holds the kit's SLVT
   cells beside the LVT and RVT ones.
-* Power at the workload: 65.4 mW at 900 MHz by sign-off run 18. The drop at 1.25 times that power stays
+* Power at the workload: 65.4 mW at 900 MHz and 69.7 mW for the grade by sign-off runs 21
+  and 22. The drop at 1.25 times that power stays
   within 3 % at every offset judged (Power grid document).
 
 Views

@@ -640,18 +640,18 @@ against the 3 % limit. The drop map below is that of the worst offset,
 Release 1.5 is a new layout with the same floorplan and grid scripts, so the
 grid, the macros and the supply pins are release 1.2's and the cells are
 placed anew. ``make flow-ir-worst`` judges its final database at the worst
-offset of each rail from the table above. In flow run 25 both passed, VDD at
+offset of each rail from the table above. In flow run 27 both passed, VDD at
 (75, 5) um with 2.11 % and VSS at (87.5, 2.5) um with 2.44 % at 1.25 times.
-At the sign-off offset, sign-off run 18 read VDD 1.32 % and VSS 1.05 % at the
+At the sign-off offset, sign-off run 21 read VDD 1.32 % and VSS 1.05 % at the
 workload's power, 1.65 % and 1.32 % at 1.25 times. The table below is flow
-run 25's.
+run 27's.
 
 .. include:: ../runs/ir_offsets_worst/table.rst
 
 The 1.0 GHz grade
 -----------------
 
-The 1.0 GHz grade (release 1.3) keeps release 1.2's grid, macros and
+The 1.0 GHz grade of release 1.3 keeps release 1.2's grid, macros and
 placement, and draws more power: sign-off puts it at 69.98 mW with the macros
 at the locked 900 MHz figures, against 65.67 mW for release 1.2, and its
 macros are stated at 3.334 and 2.223 mW at 1.0 GHz. Because the locked limits
@@ -681,5 +681,13 @@ pass. The worst is VSS at (87.5, 2.5) and (90, 2.5) um, 2.82 % at 1.25 times
 the power, and VDD at (75, 5) and (72.5, 5) um, 2.80 %. No grid metal was
 added. The table below is flow run 19's; flow run 20, the clean run,
 wrote it again with the same figures.
+
+Release 1.5's grade is swapped on release 1.5's 900 MHz database (369 cells),
+with the same grid and macros. Sign-off run 22 read VDD 1.41 % and VSS
+1.13 % at the sign-off offset with the locked macro powers (1.76 % and
+1.42 % at 1.25 times), and ``make grade-ir-offsets`` in flow run 27 passed at
+all seven offsets with the 1.0 GHz configuration: the worst are VSS at
+(87.5, 2.5) and (90, 2.5) um, 2.70 % at 1.25 times, and VDD at (75, 5) and
+(72.5, 5) um, 2.33 %. The table below is now flow run 27's.
 
 .. include:: ../runs/ir_offsets_1g/table.rst

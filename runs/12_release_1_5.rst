@@ -181,8 +181,8 @@ no slew violation and no overflow. It was stopped in detailed route, because
 the timing table's script expected nine copies of the merged registers
 (commit f812fe2 counts the group registers alone).
 
-The clean run
--------------
+Flow run 25, the first clean run
+--------------------------------
 
 Flow run 25 is one ``make signoff SIGNOFF_RECORD=--record`` from a fresh
 clone of commit f812fe2, with ``build`` linked to an empty folder, at eight
@@ -268,29 +268,187 @@ refused by the command ("another run is using ... give another --out"), so
 sign-off run 19 is one run. The grade's checks are to be run again with the
 next build.
 
+The electrical misses and the ECO stage
+---------------------------------------
+
+Both misses of sign-off run 18 were read on flow run 25's database. The
+gate ``_61932_`` (AOI21x1) drives one load, a buffer about 60 um away, and
+its Liberty limit is 23.04 fF at every corner. ``report_check_types
+-max_capacitance`` in the ECO's session shows the pin at 23.49 fF, slack
+-0.445 fF, while ``sta::max_capacitance_violation_count`` returns 0: OpenSTA
+takes a slack within 1e-15 of zero in the library's units for met, and that
+is 1 fF. The ECO's count therefore passed it, in the round and in the check.
+The flip-flop ``g_lane[1].u_lane.u_cdf_store.cdf_even.all_q[1]`` hangs on the
+level-5 net ``clknet_5_5__leaf_clk_regs`` at its far end, 55 um from the
+net's BUFx16f driver at (46.9, 53.5) um, beside the four leaf buffers that
+the net drives; it read 71.28 ps at the slow corner in the ECO's session. The
+round flagged that net among five near the clock slew limit, but its only
+remedy, a BUFx12f driver made a BUFx16f, did not apply.
+
+A first trial of a separate electrical stage (a buffer for the load, a clock
+buffer of the flop's own, a session of the typical corner for the clock
+pins) crashed in its whole-die route (a segmentation fault after 1,227
+``checkConnectivity`` errors), probably because that session had extracted
+the routed database before editing it, which drops the router's patches.
+It was not kept. The repair went into ``flow/eco.tcl`` instead (commit
+a2901cd), so that the round's one route carries it:
+
+* The worst slew and capacitance pins are read from ``report_check_types``,
+  and the check step fails on either over its limit.
+* After setup repair, each driver within 5 % of its capacitance limit gets a
+  BUFx4f halfway between it and its loads, the worst first.
+  ``repair_design`` stops there with RSZ-0074 once setup repair has swapped
+  pins; run ahead of setup repair, it sent the repair's estimate from
+  -6.1 ps to -20.2 ps on the BIST data broadcast into the tile buffers'
+  write data (two trials of the repair step by hand on flow run 25's
+  database, stopped before the route), where the repair alone reaches
+  +20.76 ps.
+* A register clock pin over 62 ps at the slow corner on a tree net that also
+  drives the buffers of the level below moves to the nearest of those
+  buffers, at the depth of its neighbours.
+* The check step fails on a register clock pin over 63 ps at the slow
+  corner, about 59.6 ps at the typical one by flow run 25's ratio (71.28 ps
+  at the slow corner in the ECO's check, 67.44 ps at the typical one in
+  sign-off run 18). Run on flow run 25's ECO result, the new check step
+  failed as it must: "1 slew or capacitance violations, 1 register clock pins
+  over 63 ps at the slow corner".
+
+Flow run 26 tried the stage: ``make signoff`` in a clone of a2901cd whose
+``build`` was a copy of flow run 25's, so that only the ECO and the stages
+after it ran again (12:57:50 to 13:58:01 UTC). The round moved the flop's clock
+5.2 um away to ``clknet_leaf_231_clk_regs``, put BUFx4f buffers on the nets
+of ``_61932_/Y`` (23.48 fF) and ``_61906_/Y`` (22.45 fF), repaired setup as
+in flow run 25 (4 cells resized, 2 pin swaps), and added one delay cell on
+``scan_in[0]`` and three hold buffers. Routed, the check read +20.7 ps and
++5.5 ps. Sign-off run 20 on it passed ``clocks`` (worst clock pin 56.42 ps at
+TT, ``word_q[36]`` of lane 1's byte output) and ``electrical`` (worst load
+``_61943_/Y`` 18.07 fF at SS, worst slew 319.2 ps against 320) and every
+other check but ``record``, which compared the rows of ``runs/signoff.csv``
+from sign-off run 5 of release 1.1 (wire length and excepted endpoints), 28 passed; the
+project checks passed. It was a development run, not the clean one.
+
+``make signoff-1g`` on the same build then swapped 369 cells (+10.11 ps at
+SS, hold +5.53 ps at FF) and its sign-off failed ``drc`` and ``lvs`` as well
+as ``record``: 152 cells and 695 wires of the grade's database were missing
+from its GDS. The grade's GDS rule hung on the DEF by date, and the DEF has
+no recipe of its own, so make kept the date it had read before the swap
+wrote it again, and the copied build kept flow run 25's grade GDS. Commit
+3d5b774 streams the grade's GDS on a hash of the DEF's content, as the
+900 MHz GDS is; streamed again, ``lvs`` of the grade passed (``signoff run
+signoff/mahogany_tgp_1g.toml --only lvs``, 7 of 7 items). A build from an
+empty folder streams it afresh either way.
+
+The clean run
+-------------
+
+Flow run 27 is ``make signoff SIGNOFF_RECORD=--record`` and then ``make
+signoff-1g SIGNOFF_RECORD=--record``, one after the other in one shell, from
+a fresh clone of commit a2901cd with ``build`` linked to an empty folder, at
+eight threads, from 14:37:27 UTC. At 15:30:47, during the 900 MHz part's
+detailed route, the clone was brought forward to commit 3d5b774, whose only
+change is the grade's GDS rule (flow run 26 had kept an earlier swap's GDS
+through it, below); nothing else in the clone changed while it ran. Flow run
+26's grade part ran beside it until 15:56, and CI's emulation of
+a2901cd until 14:54, so the stages took longer than flow run 25's.
+
+.. list-table:: Flow run 27, finishing times
+   :header-rows: 1
+
+   * - Stage
+     - UTC
+   * - Synthesis (52,314 cells)
+     - 14:39:02
+   * - Placement
+     - 14:40:46
+   * - Clock tree (-1.6 ps setup, +10.0 ps hold)
+     - 14:42:42
+   * - Global route and its repair (+0.3 ps, +9.0 ps, no overflow)
+     - 14:44:28
+   * - Detailed route
+     - 15:37:04
+   * - ECO, one round, as flow run 26's: the clock pin moved, two
+       capacitance buffers, 4 cells resized, 2 pin swaps, one delay cell and
+       three hold buffers; +20.7 ps and +5.5 ps routed and checked
+     - 16:18:15
+   * - Fill, DEF and GDS
+     - 16:18:34
+   * - Hand-off views
+     - 16:21:56
+   * - Release 1.2's floorplan and grid from commit 208dee3
+     - 16:23:59
+   * - Sign-off run 21 ended
+     - 16:38:23
+   * - Project checks passed; ``make signoff`` ended with exit 0
+     - 16:49:42
+
+The ECO's database and the final database are byte for byte flow run 26's
+(``cmp``), so the flow repeats exactly at eight threads.
+
+Sign-off run 21 (``signoff/mahogany_tgp.toml``, ``--record``) ended SIGNOFF
+PASS, 28 passed; ``lock`` was not applicable, because the clone stands where
+the command finds no lock, and ``record`` because the run was recording (it
+wrote the 900 MHz rows of ``runs/signoff.csv``). Setup +20.7 ps at SS
+(``next_lane_q[0]`` to ``payload_q[10]`` in the packetizer), +225.5 ps at TT
+and +288.6 ps at FF, hold +5.5 ps at FF, shift +865.7 ps, the port
+registers within 39.6 ps of their mean; the worst clock pin 56.42 ps at TT
+(``word_q[36]`` of lane 1's byte output, 0 of 7,169 over 60), the worst load
+18.07 fF at SS (``_61943_/Y``, limit 23.04 fF), the worst data slew
+319.2 ps at SS against 320; ``frozen`` 0 changes to ports, pins, pin order
+and outline against release 1.2's floorplan; DRC 0 and LVS passed; the drop
+VDD 1.32 % and VSS 1.05 % (1.65 % and 1.32 % at 1.25 times); power
+65.41 mW, wire 516,917 um, 58,081 cells placed; coverage 99.6 % and 98.7 %,
+mutants 30 of 30 and 19 of 20 in control. Every project check passed: scan
+through eight chains (983 and 984 flops, and 280 on ``ring_clk``), SLVT
+0.00 %, the floorplan and LEF pin checks, the drop at the two worst offsets
+(VDD 2.11 % at (75, 5) um and VSS 2.44 % at (87.5, 2.5) um at 1.25 times,
+``runs/ir_offsets_worst/``), the timing reports and tables, the derated
+views, the four-state runs and the 13 BIST fault cases with the leg faults.
+
+The grade's part started at 16:49:42, on the same build, which kept every
+900 MHz stage. The swap took 369 cells to SLVT and ended at +10.11 ps at SS,
+hold +7.96 ps at SS and +5.53 ps at FF on its own timing. Sign-off run 22
+(``signoff/mahogany_tgp_1g.toml``, ``--record``) ended SIGNOFF PASS, 28
+passed (``lock`` and ``record`` not applicable as above; it wrote the grade's
+rows): setup +10.1 ps at SS at 1.000 ns (+136.2 ps at TT, +177.6 ps at FF),
+hold +5.5 ps at FF, shift +754.7 ps, the worst clock pin 56.42 ps at TT,
+the worst load 18.11 fF at SS, ``frozen`` 16 of 16 items with 0 changes
+against the 900 MHz database, DRC 0 and LVS passed, the drop VDD 1.41 % and
+VSS 1.13 %, power 69.70 mW. The grade's project checks: SLVT 0.64 % (369 of
+58,081 cells), scan through the eight chains, the LEF pins equal to the
+900 MHz LEF's, the drop with the 1.0 GHz SRAM powers (1.82 % at 1.25 times
+at the sign-off offset, and all seven offsets passed, worst VSS 2.70 % and
+VDD 2.33 %, ``runs/ir_offsets_1g/``), the timing reports and tables, the four-state
+run and the 13 BIST fault cases on the grade's netlist all passed, and ``make
+signoff-1g`` ended with exit 0 at 17:42:16.
+
+The release runs
+----------------
+
+Once each ``--record`` run had written its rows, they were committed, and
+``signoff run ... --release`` ran from the project's checkout with ``build``
+linked to flow run 27's build, each with its own ``--out`` at six threads:
+
+* Sign-off run 23, ``signoff/mahogany_tgp.toml --release --out
+  build/signoff/release`` at commit 3c24b4e (the 900 MHz rows), 17:06 to
+  17:24:23 UTC: SIGNOFF PASS, 30 passed, ``lock`` 3 of 3 and ``record`` 20
+  of 20 items passed, nothing open; the same figures as sign-off run 21.
+* Sign-off run 24, ``signoff/mahogany_tgp_1g.toml --release --out
+  build/signoff/release_1g`` at commit 7ffd232 (the grade's rows), from
+  17:25 to 17:41:57 UTC: SIGNOFF PASS, 30 passed, ``lock`` 2 of 2 and
+  ``record`` 20 of 20 items passed, nothing open; the same figures as
+  sign-off run 22.
+
+The grade's release run overlapped the last of the grade's project checks,
+and the 900 MHz release run the grade's swap and sign-off.
+
 What failed or was not checked
 ------------------------------
 
-* Release 1.5 is not signed off. Sign-off run 18 failed on one clock pin's
-  slew at TT (67.4 ps against 60 ps) and one gate's load (23.25 fF against
-  23.04 fF). The flow's ECO check looks at neither as sign-off does: it
-  times the slow and fast corners only, with a 62 ps slow-corner proxy for
-  the clock pins that this net passed after its round, and it counts
-  capacitance against the slow Liberty's limits. A scripted ECO on the
-  routed database for both kinds of miss, and then a clean run, are still
-  to come. Read on flow run 25's database: the gate's Liberty limit is
-  23.04 fF at every corner, and ``report_check_types -max_capacitance``
-  shows the pin at -0.445 fF while ``sta::max_capacitance_violation_count``
-  returns 0, so the ECO's count misses an excess under 1 fF; the flip-flop
-  hangs on the level-5 trunk net ``clknet_5_5__leaf_clk_regs`` at its far
-  end (71.3 ps at SS), not on a leaf net, so upsizing the trunk's driver did
-  not help. A first trial of such a stage (a buffer for the load, a clock
-  buffer of the flop's own, a TT session for the clock pins) edited the
-  database but its whole-die detailed route crashed (segmentation fault
-  after 1,227 ``checkConnectivity`` errors), probably because the session
-  had extracted the routed database before editing it, which drops the
-  router's patches; it was not repeated.
-* No ``--release`` run was made, since neither configuration passed.
+* Flow run 25 failed sign-off on one clock pin's slew and one gate's load,
+  which its ECO check did not see; flow run 27's ECO mends both kinds, as
+  above. Its clock-pin test stands on a slow-corner proxy (63 ps for 60 ps
+  at TT) and its capacitance test on this session's extraction, which read
+  0.24 fF above sign-off's on the one pin compared.
 * A BIST start can still run over a table load in one case. A lane that has
   finished tile 0 and taken the table loads of a later tile while holding
   its first symbol shows no accepted word once tile 0 is popped, because
@@ -302,8 +460,8 @@ What failed or was not checked
 * The Python reference model stops on a data word without a header after a
   tile's first symbol, which the Interface counts as a protocol error, so
   that half of the rollback case runs on the bench's model alone.
-* The grade's swap goal was lowered from 20 to 10 ps in the middle of the
-  clean run, after the swap stopped at +14.98 ps with no LVT logic cell left
+* The grade's swap goal was lowered from 20 to 10 ps in the middle of
+  flow run 25, after the swap stopped at +14.98 ps with no LVT logic cell left
   on one path; the 900 MHz part of the run was not repeated, since none of
   its inputs changed.
 * Release 1.4's timing views with the block's OCV were not built on release

@@ -298,6 +298,33 @@ estimate.
      - 0
      - 19,438
      - Release 1.5: the repaired RTL in a new layout
+   * - 26
+     - a2901cd (``make signoff`` in a clone whose build was a copy of flow
+       run 25's)
+     - the ECO stage and the stages after it only: one round, one clock pin
+       moved down the tree, two capacitance buffers; sign-off run 20
+       passed all but ``record``; a development run
+     - +20.7 (ECO check)
+     - 0
+     - +5.5 (ECO check)
+     - 0
+     - 0
+     - 19,438
+     - Release 1.5: the repaired RTL in a new layout
+   * - 27
+     - a2901cd (``make signoff``, fresh clone), then 3d5b774 (``make
+       signoff-1g`` in the same shell)
+     - the clean run: one ECO round with the electrical repair; sign-off
+       run 21 SIGNOFF PASS with every project check; the grade swapped
+       (369 cells), sign-off run 22 SIGNOFF PASS; ``--release`` runs 23 and 24
+       SIGNOFF PASS
+     - +20.7 (ECO check)
+     - 0
+     - +5.5 (ECO check)
+     - 0
+     - 0
+     - 19,438
+     - Release 1.5: the repaired RTL in a new layout
 
 Sign-off runs
 -------------
@@ -508,6 +535,57 @@ corners.
      - clocks (the same pin at 67.4 ps at TT), electrical (the same pin at
        23.29 fF); lock and record not applicable
      - +10.2
+     - +5.5
+     - 1.41
+     - 0
+     - Release 1.5: the repaired RTL in a new layout
+   * - 20
+     - 26
+     - a2901cd, ``make signoff``
+     - SIGNOFF FAIL, 28 passed
+     - record (wire length and excepted endpoints against sign-off run 5's
+       rows of release 1.1); lock not applicable
+     - +20.7
+     - +5.5
+     - 1.32
+     - 0
+     - Release 1.5: the repaired RTL in a new layout
+   * - 21
+     - 27
+     - a2901cd, ``make signoff`` with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - none; lock and record not applicable
+     - +20.7
+     - +5.5
+     - 1.32
+     - 0
+     - Release 1.5: the repaired RTL in a new layout
+   * - 22
+     - 27
+     - 3d5b774, ``make signoff-1g`` with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - none; lock and record not applicable
+     - +10.1
+     - +5.5
+     - 1.41
+     - 0
+     - Release 1.5: the repaired RTL in a new layout
+   * - 23
+     - 27
+     - 3c24b4e, ``signoff/mahogany_tgp.toml --release``
+     - SIGNOFF PASS, 30 passed (lock and record among them)
+     - none
+     - +20.7
+     - +5.5
+     - 1.32
+     - 0
+     - Release 1.5: the repaired RTL in a new layout
+   * - 24
+     - 27
+     - 7ffd232, ``signoff/mahogany_tgp_1g.toml --release``
+     - SIGNOFF PASS, 30 passed (lock and record among them)
+     - none
+     - +10.1
      - +5.5
      - 1.41
      - 0

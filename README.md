@@ -10,36 +10,33 @@ status sit on the chip's register ring, and a memory BIST tests the nine SRAM
 macros. The block (`mahogany_tgp`) is one flat level in ASAP7, and the chip
 places it four times.
 
-The signed-off releases are built by their own commits: release 1.2
-(900 MHz, all cells LVT) at tag `release-1.2` (commit 208dee3), signed off
-by flow run 17 with sign-off runs 12 and 13, and release 1.3 (the 1.0 GHz
-grade, release 1.2 with 500 cells swapped to SLVT in place) at tag
-`release-1.3` (commit 9821aa4), signed off by flow run 20 with sign-off runs
-16 and 17. Release 1.2's ECO scripts and patch in `eco/` (all but
-`eco/timing.tcl`), its configuration `signoff/mahogany_tgp_eco.toml`, the
-digests in `runs/frozen/` and `scripts/db_digest.py` stay in the tree for
-those commits, outside the build and CI.
+This tree holds release 1.5, signed off for both grades at tag
+`release-1.5`. It repairs three RTL defects (a BIST start while a lane takes
+its first words, a settings bundle loaded during a short core reset, an
+error word counted twice behind a rollback), takes release 1.2's BIST
+compare into `rtl/` in two cycles, and lays the result out from synthesis
+for both grades, in release 1.2's outline with its ports, pins, pin order
+and supply pins (run record "Release 1.5"). Its clean run, flow run 27, is
+`make signoff SIGNOFF_RECORD=--record` and then `make signoff-1g
+SIGNOFF_RECORD=--record` from a fresh clone of commit a2901cd (brought
+forward during the run to 3d5b774, which changes only the grade's GDS
+rule). Sign-off run 21 (900 MHz) and sign-off run 22 (the 1.0 GHz grade,
+369 cells swapped to SLVT) gave SIGNOFF PASS, as did the `--release` runs
+23 and 24 on the same databases.
 
-This tree holds release 1.5, which is not signed off yet. It repairs three
-RTL defects (a BIST start while a lane takes its first words, a settings
-bundle loaded during a short core reset, an error word counted twice behind
-a rollback), takes release 1.2's BIST compare into `rtl/` in two cycles, and
-lays the result out from synthesis for both grades, in release 1.2's
-outline with its ports, pins, pin order and supply pins (run record "Release
-1.5"). Its clean run, flow run 25 (`make signoff` from a fresh clone of
-commit f812fe2, then `make signoff-1g` in the same clone at commit
-0d93010). At 900 MHz it met setup, hold, DRC, LVS, the drop and every
-project check, and failed sign-off on two items: one clock pin at 67.4 ps of slew at
-TT against 60 ps, and one gate output at 23.25 fF against 23.04 fF
-(sign-off run 18, SIGNOFF FAIL). The 1.0 GHz grade, with 388 cells
-swapped to SLVT, failed sign-off on the same two items (sign-off run 19,
-SIGNOFF FAIL), and its project checks ran twice side by side in one clone
-and cannot be counted. Neither grade is released, and no `--release` run was
-made.
+The earlier releases are built by their own commits: release 1.2 (900 MHz,
+all cells LVT) at tag `release-1.2` (commit 208dee3), signed off by flow run
+17 with sign-off runs 12 and 13, and release 1.3 (the 1.0 GHz grade, release
+1.2 with 500 cells swapped to SLVT in place) at tag `release-1.3` (commit
+9821aa4), signed off by flow run 20 with sign-off runs 16 and 17. Release
+1.2's ECO scripts and patch in `eco/` (all but `eco/timing.tcl`), its
+configuration `signoff/mahogany_tgp_eco.toml`, the digests in
+`runs/frozen/` and `scripts/db_digest.py` stay in the tree for those
+commits, outside the build and CI.
 
 ![Layout of release 1.5 at 900 MHz](doc/layout_1_5.png)
 
-The picture shows release 1.5's 900 MHz final database from flow run 25: the
+The picture shows release 1.5's 900 MHz final database from flow run 27: the
 nine SRAM macros in dark grey, the placed cells in light grey with the
 flip-flops of lanes 0, 1 and 2 in blue, orange and green, the packetizer's in
 red, the ring, settings and BIST registers in violet and the clock tree in
@@ -51,34 +48,34 @@ PICTURE_ODB=build/flow/final.odb PICTURE_PNG=doc/layout_1_5.png` draws it.
 
 Every SRAM timing, power and drop figure rests on the typical-only SRAM views
 and the stated SRAM powers, and is an estimate. The figures are release
-1.5's, from flow run 25: sign-off run 18 for 900 MHz and sign-off run 19 for the
+1.5's, from flow run 27: sign-off run 21 for 900 MHz and sign-off run 22 for the
 grade, and the project checks of the same run, unless another source is
 named. Releases 1.2 and 1.3 keep the figures of their own README at their
 tags. `make signoff` and `make signoff-1g` run every check named here.
 
 | Target | Limit | Release 1.5, 900 MHz | Release 1.5, 1.0 GHz grade | From |
 |---|---|---|---|---|
-| `clk` in `func` at SS, 35 ps setup uncertainty, 5 % OCV | setup slack >= 0 | +17.9 ps at 1.111 ns (TT +225.5, FF +289.0) | +10.2 ps at 1.000 ns (TT +136.3, FF +178.0) | sign-off runs 18, 19 |
-| Hold at every corner, 8 ps uncertainty | hold slack >= 0 | +5.5 ps (FF) | +5.5 ps (FF) | sign-off runs 18, 19 |
-| Scan shift and ring clock at 100 MHz | setup slack >= 0 | +865.7 ps | +754.7 ps (crossings bound to 1.000 ns) | sign-off runs 18, 19 |
-| Port budgets (500, 445, 610 ps, 4 ns from the mean arrival) | sdc and constrained checks | passed | passed | sign-off runs 18, 19 |
-| Registers on port paths | within 5 % or 30 ps of the mean | 39.6 ps at SS | 39.6 ps at SS | sign-off runs 18, 19 |
-| Clock-pin slew at TT | at most 60 ps | **fails**: 67.4 ps at `g_lane[1].u_lane.u_cdf_store.cdf_even.all_q[1]`, 1 of 7,169 pins over | **fails**: the same pin, 67.4 ps | sign-off runs 18, 19 |
-| Data-pin slew and capacitance | at most 320 ps, and the Liberty limits | slew passed, worst 319.2 ps at SS; capacitance **fails**: `_61932_/Y` (AOI21x1) 23.25 fF at SS against 23.04 fF, 1 pin | slew passed; capacitance **fails**: the same pin, 23.29 fF | sign-off runs 18, 19 |
-| SLVT share | at most 35 % of cells | 0.00 % | 0.66 % (388 of 58,078) | `check-slvt` in flow run 25 |
+| `clk` in `func` at SS, 35 ps setup uncertainty, 5 % OCV | setup slack >= 0 | +20.7 ps at 1.111 ns (TT +225.5, FF +288.6) | +10.1 ps at 1.000 ns (TT +136.2, FF +177.6) | sign-off runs 21, 22 |
+| Hold at every corner, 8 ps uncertainty | hold slack >= 0 | +5.5 ps (FF) | +5.5 ps (FF) | sign-off runs 21, 22 |
+| Scan shift and ring clock at 100 MHz | setup slack >= 0 | +865.7 ps | +754.7 ps (crossings bound to 1.000 ns) | sign-off runs 21, 22 |
+| Port budgets (500, 445, 610 ps, 4 ns from the mean arrival) | sdc and constrained checks | passed | passed | sign-off runs 21, 22 |
+| Registers on port paths | within 5 % or 30 ps of the mean | 39.6 ps at SS | 39.6 ps at SS | sign-off runs 21, 22 |
+| Clock-pin slew at TT | at most 60 ps | 56.4 ps at `g_lane[1].u_lane.u_byte_output.word_q[36]`, 0 of 7,169 pins over | 56.4 ps at the same pin as 900 MHz, 0 pins over | sign-off runs 21, 22 |
+| Data-pin slew and capacitance | at most 320 ps, and the Liberty limits | passed: slew worst 319.2 ps at SS; load worst 18.07 fF at SS (`_61943_/Y`, limit 23.04 fF) | passed: slew worst 319.2 ps; load worst 18.11 fF at SS (`_61943_/Y`) | sign-off runs 21, 22 |
+| SLVT share | at most 35 % of cells | 0.00 % | 0.64 % (369 of 58,081) | `check-slvt` in flow run 27 |
 | Layout kept | outline, pins, pin order, supply pins | against release 1.2's floorplan and grid: 0 changes to ports, pins, pin order and outline | against the 900 MHz database: `frozen` passed, 16 of 16 items | `frozen`, `grade-lef-compare` |
 | Static drop at 1.25 times the power, sign-off offset | at most 3 % per rail | VDD 1.65 %, VSS 1.32 % | VDD 1.76 % at the locked SRAM powers | `check-ir-scaled`; `grade-ir` |
-| Static drop at 1.25 times, other offsets | at most 3 % per rail | VDD 2.11 % at (75, 5) um, VSS 2.44 % at (87.5, 2.5) um, the worst offset of each rail in release 1.1's study | not judged: two grade runs shared their folders (run record) | `flow-ir-worst`; `grade-ir-offsets` (`runs/ir_offsets_worst/`, `runs/ir_offsets_1g/`) |
-| Power at the workload | (stated for the grid) | 65.4 mW | 69.7 mW at the locked SRAM powers | sign-off runs 18, 19 |
+| Static drop at 1.25 times, other offsets | at most 3 % per rail | VDD 2.11 % at (75, 5) um, VSS 2.44 % at (87.5, 2.5) um, the worst offset of each rail in release 1.1's study | all seven pass: VSS 2.70 % at (87.5, 2.5) and (90, 2.5) um, VDD 2.33 % at (75, 5) and (72.5, 5) um, at the 1.0 GHz SRAM powers | `flow-ir-worst`; `grade-ir-offsets` (`runs/ir_offsets_worst/`, `runs/ir_offsets_1g/`) |
+| Power at the workload | (stated for the grid) | 65.4 mW | 69.7 mW at the locked SRAM powers | sign-off runs 21, 22 |
 | Throughput, lowest lane | 0.5 symbols per cycle | 0.5026 | 0.5026 | workload run |
-| Size | about 50,000 cells | 52,314 after synthesis, 58,078 placed | the same | sign-off runs 18, 19 |
-| Outline | die at most 32,813 um2 | 220.158 x 149.040 um, 32,812 um2 | the same | sign-off runs 18, 19 |
-| Signal routing | M1 to M7 only | M7 4,304 um, none above | the same wires | sign-off runs 18, 19 |
-| Coverage | 90 % of lines and branches | 99.6 %, 98.7 % | 99.6 %, 98.7 % | sign-off runs 18, 19 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is proved equivalent by `make formal-mutants`) | 30 of 30, 19 of 20 | sign-off runs 18, 19 |
-| DRC and LVS | no class beyond a stock block's | DRC 0, LVS passed | DRC 0, LVS passed | sign-off runs 18, 19 |
+| Size | about 50,000 cells | 52,314 after synthesis, 58,081 placed | the same | sign-off runs 21, 22 |
+| Outline | die at most 32,813 um2 | 220.158 x 149.040 um, 32,812 um2 | the same | sign-off runs 21, 22 |
+| Signal routing | M1 to M7 only | M7 4,309 um, none above | the same wires | sign-off runs 21, 22 |
+| Coverage | 90 % of lines and branches | 99.6 %, 98.7 % | 99.6 %, 98.7 % | sign-off runs 21, 22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is proved equivalent by `make formal-mutants`) | 30 of 30, 19 of 20 | sign-off runs 21, 22 |
+| DRC and LVS | no class beyond a stock block's | DRC 0, LVS passed | DRC 0, LVS passed | sign-off runs 21, 22 |
 | Memory BIST on the final netlist | passes, fails with the faulty macro's flag | 13 cases passed | 13 cases passed | `check-bist-fault-netlist`; `grade-checks` |
-| Scan shift through every chain | every chain shifts | 8 chains (983 to 984 flops, and 280 on `ring_clk`) | not listed: two grade runs shared their folders (run record) | `check-scan` in flow run 25 |
+| Scan shift through every chain | every chain shifts | 8 chains (983 to 984 flops, and 280 on `ring_clk`) | 8 chains (983 to 984 flops, and 280 on `ring_clk`) | `check-scan` in flow run 27 |
 | Four-state run after reset | no control output unknown | RTL and netlist passed | netlist passed | `check-xprop`, `check-xprop-netlist`; `grade-checks` |
 | Timing views with the block's OCV | within 1 ps optimistic, 5 ps pessimistic | not built on release 1.5 | not built on release 1.5 | release 1.4's `views-check` |
 
@@ -92,7 +89,7 @@ It runs the reference model's self-test, the sign-off command on the RTL and
 bench, the mutant proofs, the flow through global placement with
 `signoff run --early` on the placed database for both grades' constraints,
 the bad inputs of the project's checks, the four-state and BIST-fault
-simulations on the RTL with the BIST-leg faults. It runs no layout. It took 13 minutes 28 seconds on a clean clone of 5675305 with an empty home folder, and passed.
+simulations on the RTL with the BIST-leg faults. It runs no layout. It took 16 minutes 33 seconds on a clean clone of a2901cd with an empty home folder, beside a layout run, and passed.
 
 | Command | What it does |
 |---|---|
@@ -137,12 +134,11 @@ when the content of its inputs changes, not their dates.
 
 Nothing stands in `signoff/pending`. Known weaknesses and checks not done:
 
-- Release 1.5 fails sign-off on one clock pin's slew at TT and one gate's
-  load in both grades. The flow's ECO check times the slow and fast corners
-  only, with a slow-corner proxy for the clock pins and the slow Liberty's
-  capacitance limits, so it passed both. A scripted ECO for both kinds of
-  miss on the routed database, a clean run and the grade's project checks
-  are still to come.
+- The ECO stage judges the clock pins' slew at the slow corner, against
+  63 ps as a stand-in for sign-off's 60 ps at TT (flow run 25's ratio of
+  0.946), and buffers drivers within 5 % of their capacitance limit; the
+  clock pin it moves goes to the nearest buffer of the level below, which
+  suits a register left on an upper level of the tree and nothing else.
 - A BIST start can still run over a table load in one case: a lane that has
   finished tile 0 and taken the table loads of a later tile, while holding
   its first symbol, shows no accepted word once tile 0 is popped, because
