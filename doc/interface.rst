@@ -377,8 +377,8 @@ whose index has bit k - 1 set, so that any two bits of a word hold opposite
 values in at least one background and a bridge or coupling fault between them
 is seen. The 64-bit tile buffers have no index bit 6, so background 7 repeats
 the solid one for them.
-The core starts it only when it is idle: no lane has accepted a word since its
-last tile was sent (table loads included), every lane's input buffer is empty,
+The core starts it only when it is idle: no lane holds an accepted word, table
+loads included, of a tile that has not been sent, every lane's input buffer is empty,
 the packetizer has nothing to send, and no BIST run is in progress. Otherwise
 the start is refused (a start written during a run too), ``BIST_REFUSED`` is
 set and nothing else changes. When a start reaches the core, ``sym_ready`` of

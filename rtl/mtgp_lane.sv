@@ -127,7 +127,7 @@ module mtgp_lane (
     logic [8:0]   room_words;
     logic         queue_full;
     logic         control_busy;
-    logic         seen_q;
+    logic         open_words_q;
 
     // close the input while the core decides on a BIST start
     assign symbols_open = input_open && !input_hold;
@@ -380,16 +380,20 @@ module mtgp_lane (
         .bist_fail    (bist_fail[2])
     );
 
-    // report activity since the last tile was sent
+    // A lane is busy from the first word of a tile, table loads included, until that tile has been sent. Words
+    // taken since the last tile end belong to a tile that is still open; a finished tile waits in the tile
+    // buffer's queue (tile_avail) until the packetizer pops it, however many tiles the queue holds. The input
+    // takes no word from a tile's last symbol to its flush, so every word taken before a tile end belongs to that
+    // tile or is discarded behind a rollback.
     always_ff @(posedge clk) begin
         if (rst)
-            seen_q <= 1'b0;
+            open_words_q <= 1'b0;
         else if (word_accepted)
-            seen_q <= 1'b1;
-        else if (tile_pop)
-            seen_q <= 1'b0;
+            open_words_q <= 1'b1;
+        else if (tile_done)
+            open_words_q <= 1'b0;
     end
 
-    assign lane_busy = seen_q || input_holding || tile_avail || !byte_idle || control_busy;
+    assign lane_busy = open_words_q || input_holding || tile_avail || !byte_idle || control_busy;
 
 endmodule

@@ -139,13 +139,6 @@ Nothing stands in `signoff/pending`. Known weaknesses and checks not done:
   0.946), and buffers drivers within 5 % of their capacitance limit; the
   clock pin it moves goes to the nearest buffer of the level below, which
   suits a register left on an upper level of the tree and nothing else.
-- A BIST start can still run over a table load in one case: a lane that has
-  finished tile 0 and taken the table loads of a later tile, while holding
-  its first symbol, shows no accepted word once tile 0 is popped, because
-  the pop clears `seen_q` in `mtgp_lane`. A start then runs and the loads
-  are lost. The Interface's idle allows it, the Specification's "BIST
-  refused from the first accepted word" does not. It was seen in a scratch
-  case on the repaired RTL and is not mended.
 - Release 1.4's timing views with the block's OCV (`make all`: the views,
   their check, the chip-level trial and the loop table) were developed on
   release 1.2's and 1.3's databases and have not been built on release
