@@ -100,6 +100,98 @@ task automatic added_bist_refused();
     final_checks(16'h0002);
 endtask
 
+// A lane that has finished a tile and taken the table loads of its next tile stays busy
+// after the packetizer pops the finished tile. Four tiles on three lanes give lane 0
+// tiles 0 and 3: lane 0 codes tile 0 and takes tile 3's loads while lanes 1 and 2 are
+// held, so tile 0 waits in its queue; lanes 1 and 2 then send tiles 1 and 2, the group
+// of tiles 0 to 2 leaves and tile 0 is popped, with tile 3's first symbol still held.
+// A start at each offset after that OBU must be refused with nothing else changed, and
+// tile 3 must then be coded on the table loaded for it.
+task automatic added_bist_next_tile();
+    mtgp_profile_t p = profile_base();
+    int offsets[3] = '{10, 100, 300};
+    logic [15:0] status_before = 0;
+    logic [15:0] status = 0;
+    int flush;
+    int frame;
+    int obus;
+    int gate_item;
+    max_cycles = cycle + 40000;
+    mtgp_log::note("added: BIST start after a pop, with the next tile's loads taken");
+
+    // Four tiles of one superblock of 10 to 60 symbols, each tile with its own loads
+    reg_write(ADDR_CONTROL, 2);
+    write_frame_regs(1900, 2, 0, 1, 1, 1);
+    write_budgets(2047, 2047, 2047);
+    p.contexts = 2;
+    p.sb_min = 10;
+    p.sb_max = 60;
+    p.reload_percent = 100;
+    wait_ring_cycles(20);
+    flush = stream.frame;
+    frame = flush + 1;
+    set_profile(flush, profile_tiny());
+    set_profile(frame, p);
+    mtgp_config::frames[frame] = cfg_from_regs();
+    run_to(flush);
+    obus = stream.obu_count;
+    require(mtgp_config::num_tiles(mtgp_config::get(frame)) == 4 && mtgp_config::lane_tiles(mtgp_config::get(frame), 0) == 2,
+        "four tiles, two of them on lane 0");
+
+    // Lane 0 alone: tile 0, then tile 3's loads up to its first symbol
+    drivers[1].hold = 1;
+    drivers[2].hold = 1;
+    mtgp_driver::frame_gate = frame;
+    while (!(models[0].frame == frame && models[0].tile_open && models[0].tile_symbols > 0)) begin
+        @(negedge clk);
+        check_stall();
+    end
+    drivers[0].hold_first_symbol = 1;
+    while (!drivers[0].at_symbol_gate) begin
+        @(negedge clk);
+        check_stall();
+    end
+    gate_item = drivers[0].item_pos;
+    require(drivers[0].items[gate_item].frame == frame && drivers[0].items[gate_item].tile == 3
+        && gate_item > 0 && drivers[0].items[gate_item - 1].is_load && drivers[0].items[gate_item - 1].tile == 3,
+        "lane 0 held at tile 3's first symbol with tile 3's loads taken");
+    wait_cycles(200);
+    require(stream.frame == frame && stream.obu_count == obus && models[0].tile_ordinal == 1,
+        "tile 0 finished and waiting while lanes 1 and 2 are held");
+
+    // Lanes 1 and 2 send their tiles; the group of tiles 0 to 2 leaves
+    drivers[1].hold = 0;
+    drivers[2].hold = 0;
+    while (stream.obu_count == obus) begin
+        @(negedge clk);
+        check_stall();
+    end
+    reg_read(ADDR_STATUS, status_before);
+
+    // Starts from 10 to 300 cycles after the OBU left
+    foreach (offsets[i]) begin
+        int since = (i == 0) ? 0 : offsets[i - 1];
+        wait_cycles(offsets[i] - since);
+        reg_write(ADDR_CONTROL, 1);
+        wait_ring_cycles(100);
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] != (status_before[3:0] | 4'b1000)) begin
+            mtgp_log::fail($sformatf("BIST start %0d cycles after tiles 0 to 2 left, with tile 3's loads taken on lane 0: STATUS reads %04h, expected %04h (refused)",
+                offsets[i], status, status_before | 16'h0008));
+            dump_state();
+            finish_run();
+        end
+        require(drivers[0].at_symbol_gate, "lane 0 still held at tile 3's first symbol");
+        reg_write(ADDR_CONTROL, 2);
+        wait_ring_cycles(40);
+    end
+
+    // Tile 3 goes on, on the table loaded for it
+    drivers[0].hold_first_symbol = 0;
+    run_to(frame);
+    final_checks(status_before);
+endtask
+
 // Pulse rst_n around a ring write that the node serves at a known ring edge. The reset
 // falls and rises at the first core cycles at or past the given offsets, in core cycles
 // from the serve, and the bench starts a new epoch while it is low.
