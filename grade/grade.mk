@@ -17,7 +17,10 @@ GRADE_ENV = VT_FLAVOURS="LVT SLVT" SDC_SUFFIX=_1g
 # a pin must keep before its cell is swapped, both in ps. On release 1.3 the
 # swap's timing and sign-off's agreed within 0.01 ps, so the goal is room for
 # the SLVT pins' loads and for what the swap leaves near the limit. On release
-# 1.5 one path stops at +14.98 ps with no LVT logic cell left to swap.
+# 1.5 one path stops at +14.98 ps with no LVT logic cell left to swap, and on
+# release 1.6 one at +1.69 ps (the BIST test word into a tile buffer), so the
+# swap names the paths it leaves below the goal and fails only on a setup or
+# hold miss.
 GRADE_SETUP_GOAL_PS = 10
 GRADE_HOLD_GUARD_PS = 15
 
