@@ -9,10 +9,10 @@ supply pins are the M9 strap pieces under the package bumps.
 The pins, supply pins, bump offsets and channel table hold for every release,
 because each keeps the outline and pins. The clock, scan and port figures
 below that name flow run 13 or 14 were measured on release 1.1's layout and
-those naming flow run 21 on release 1.2's and 1.3's. Release 1.5's layout is
+those naming flow run 21 on release 1.2's and 1.3's. Release 1.6's layout is
 new, so for it they show the method and the order of size, and its own
 figures stand in the README's table and its run record. Each figure is
-measured by the script named with it, so you can measure release 1.5's
+measured by the script named with it, so you can measure release 1.6's
 database the same way.
 
 Releases
@@ -59,6 +59,41 @@ pins of the one before, so a later release drops into an earlier one's site.
        with the 1.0 GHz grade swapped on it
      - Flow run 27, sign-off runs 21 and 22, and the ``--release`` runs 23
        and 24 (commits a2901cd and 3d5b774, tag ``release-1.5``)
+   * - 1.6
+     - 900 MHz and 1.0 GHz
+     - A lane stays busy from a tile's first word, table loads included,
+       until that tile is sent, whatever else its queue holds, so a BIST
+       start after the pop of an earlier tile is refused; a new layout from
+       synthesis, with the 1.0 GHz grade swapped on it
+     - Flow run 28, sign-off runs 25 and 26, and the ``--release`` runs 27
+       and 28 (commits 661784c and a06f10a, tag ``release-1.6``)
+
+Release 1.6
+-----------
+
+Release 1.6 mends one defect of release 1.5 and lays the RTL out again from
+synthesis for both grades (run record "Release 1.6"). For the integrator it
+changes this:
+
+* Pins, outline, supply pins and the LEF: none. The ``frozen`` check of the
+  900 MHz sign-off keeps release 1.2's ports, pins, pin order and outline,
+  with release 1.2's floorplan and grid rebuilt from its own commit as the
+  start, and the grade's LEF is compared with the 900 MHz LEF pin by pin.
+* Memory BIST: a start is refused while any lane holds an accepted word,
+  table loads included, of a tile that has not been sent (Interface
+  document, "Memory BIST"). Software that starts BIST between frames, with
+  every tile of the last frame sent, sees no change.
+* Timing at the ports: every cell and wire is new, so every port arc moves.
+  Take the arcs of either grade from its own views. The port budgets are
+  unchanged.
+* The 1.0 GHz grade is the 900 MHz database with 696 logic cells swapped
+  from LVT to SLVT masters in place, which keeps every place and wire, with
+  the clocking and port delays of release 1.5's grade.
+* Setup margins are thin: +1.0 ps at 900 MHz and +1.7 ps for the grade at
+  SS, both on BIST write data into a macro (run record "Release 1.6").
+* Power at the workload: 65.6 mW at 900 MHz and 69.9 mW for the grade by
+  sign-off runs 25 and 26. The drop at 1.25 times that power stays within
+  3 % at every offset judged (Power grid document).
 
 Release 1.5
 -----------
@@ -590,7 +625,7 @@ Each grade has one pair of Liberty views per mode and corner, in
 ``build/flow/views/ocv/`` for 900 MHz and ``build/grade_1g/views/ocv/`` for
 the 1.0 GHz grade, written by ``make all``. These views are not yet released:
 their figures below come from release 1.2's and 1.3's databases (flow run
-21), and ``make all`` has not run on release 1.5's.
+21), and ``make all`` has not run on release 1.5's or 1.6's.
 
 .. code-block:: text
 

@@ -637,14 +637,14 @@ against the 3 % limit. The drop map below is that of the worst offset,
 
    Static drop at the supply pins at the worst offset, at the workload's power.
 
-Release 1.5 is a new layout with the same floorplan and grid scripts, so the
-grid, the macros and the supply pins are release 1.2's and the cells are
-placed anew. ``make flow-ir-worst`` judges its final database at the worst
-offset of each rail from the table above. In flow run 27 both passed, VDD at
-(75, 5) um with 2.11 % and VSS at (87.5, 2.5) um with 2.44 % at 1.25 times.
-At the sign-off offset, sign-off run 21 read VDD 1.32 % and VSS 1.05 % at the
-workload's power, 1.65 % and 1.32 % at 1.25 times. The table below is flow
-run 27's.
+Releases 1.5 and 1.6 are new layouts with the same floorplan and grid
+scripts, so the grid, the macros and the supply pins are release 1.2's and
+the cells are placed anew. ``make flow-ir-worst`` judges the final database
+at the worst offset of each rail from the table above. In flow run 28
+(release 1.6) both passed, VDD at (75, 5) um with 2.22 % and VSS at (87.5,
+2.5) um with 2.37 % at 1.25 times. At the sign-off offset, sign-off run 25
+read VDD 1.32 % and VSS 1.09 % at the workload's power, 1.65 % and 1.36 % at
+1.25 times. The table below is flow run 28's.
 
 .. include:: ../runs/ir_offsets_worst/table.rst
 
@@ -682,12 +682,13 @@ the power, and VDD at (75, 5) and (72.5, 5) um, 2.80 %. No grid metal was
 added. The table below is flow run 19's; flow run 20, the clean run,
 wrote it again with the same figures.
 
-Release 1.5's grade is swapped on release 1.5's 900 MHz database (369 cells),
-with the same grid and macros. Sign-off run 22 read VDD 1.41 % and VSS
-1.13 % at the sign-off offset with the locked macro powers (1.76 % and
-1.42 % at 1.25 times), and ``make grade-ir-offsets`` in flow run 27 passed at
+Release 1.6's grade is swapped on release 1.6's 900 MHz database (696
+cells), with the same grid and macros. Sign-off run 26 read VDD 1.41 % and
+VSS 1.19 % at the sign-off offset with the locked macro powers (1.77 % and
+1.49 % at 1.25 times), and ``make grade-ir-offsets`` in flow run 28 passed at
 all seven offsets with the 1.0 GHz configuration: the worst are VSS at
-(87.5, 2.5) and (90, 2.5) um, 2.70 % at 1.25 times, and VDD at (75, 5) and
-(72.5, 5) um, 2.33 %. The table below is now flow run 27's.
+(87.5, 2.5) and (90, 2.5) um, 2.62 % at 1.25 times, and VDD at (75, 5) and
+(72.5, 5) um, 2.45 %.
+The table below is now flow run 28's.
 
 .. include:: ../runs/ir_offsets_1g/table.rst

@@ -449,14 +449,9 @@ What failed or was not checked
   above. Its clock-pin test stands on a slow-corner proxy (63 ps for 60 ps
   at TT) and its capacitance test on this session's extraction, which read
   0.24 fF above sign-off's on the one pin compared.
-* A BIST start can still run over a table load in one case. A lane that has
-  finished tile 0 and taken the table loads of a later tile while holding
-  its first symbol shows no accepted word once tile 0 is popped, because
-  the pop clears ``seen_q`` in ``mtgp_lane``; a start then runs and the
-  loads are lost. The Interface's idle ("no lane has accepted a word since
-  its last tile was sent") allows it, the Specification's "BIST refused
-  from the first accepted word" does not. It was seen in a scratch case on
-  the repaired RTL and is not mended.
+* Release 1.5 let a BIST start run over the table loads that a lane had
+  taken for its next tile once the tile before was popped; release 1.6
+  mends it (run record "Release 1.6").
 * The Python reference model stops on a data word without a header after a
   tile's first symbol, which the Interface counts as a protocol error, so
   that half of the rollback case runs on the bench's model alone.

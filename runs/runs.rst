@@ -325,6 +325,20 @@ estimate.
      - 0
      - 19,438
      - Release 1.5: the repaired RTL in a new layout
+   * - 28
+     - 661784c (``make signoff``, fresh clone), then a06f10a (``make
+       signoff-1g`` in the same clone and build)
+     - the clean run: three ECO rounds; sign-off run 25 SIGNOFF PASS with
+       every project check; the grade's swap first failed on its 10 ps goal
+       at +1.69 ps, and at a06f10a swapped 696 cells, sign-off run 26
+       SIGNOFF PASS; ``--release`` runs 27 and 28 SIGNOFF PASS
+     - +1.0 (ECO check)
+     - 0
+     - +5.0 (ECO check)
+     - 0
+     - 0
+     - 19,521
+     - Release 1.6: a lane busy until its tile is sent
 
 Sign-off runs
 -------------
@@ -590,3 +604,43 @@ corners.
      - 1.41
      - 0
      - Release 1.5: the repaired RTL in a new layout
+   * - 25
+     - 28
+     - 661784c, ``make signoff`` with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - none; lock and record not applicable
+     - +1.0
+     - +5.0
+     - 1.32
+     - 0
+     - Release 1.6: a lane busy until its tile is sent
+   * - 26
+     - 28
+     - a06f10a, ``make signoff-1g`` with ``--record``
+     - SIGNOFF PASS, 28 passed
+     - none; lock and record not applicable
+     - +1.7
+     - +5.0
+     - 1.41
+     - 0
+     - Release 1.6: a lane busy until its tile is sent
+   * - 27
+     - 28
+     - f91e143, ``signoff/mahogany_tgp.toml --release``
+     - SIGNOFF PASS, 30 passed (lock and record among them)
+     - none
+     - +1.0
+     - +5.0
+     - 1.32
+     - 0
+     - Release 1.6: a lane busy until its tile is sent
+   * - 28
+     - 28
+     - f91e143, ``signoff/mahogany_tgp_1g.toml --release``
+     - SIGNOFF PASS, 30 passed (lock and record among them)
+     - none
+     - +1.7
+     - +5.0
+     - 1.41
+     - 0
+     - Release 1.6: a lane busy until its tile is sent
